@@ -1,0 +1,289 @@
+..
+   ============================================================================
+   specification.rst
+   Plan and specification of the echo synthesizer slice
+   ============================================================================
+
+==========================================
+echo_slice specification
+==========================================
+
+1 Design
+========
+
+The echo synthesizer slice renders one radar object as up to LANES point
+scatterers onto eight antenna channels. It delays the captured chirp in an
+SRAM delay line, rotates each delayed sample by a Doppler phasor, scales it,
+adds it into its channel, and adds the result to the channel sums of the
+upstream slice. Eight slices are chained on one die. The slice is one flat
+block on ASAP7 at 1.0625 GHz (941 ps) with six SRAM macros and about 50,000
+standard cells.
+
+The scene changes once per chirp. The records for the next chirp arrive on a
+stream while the current chirp is rendered. They are sorted by range, the
+strongest LANES records are kept, and the kept set becomes active at the next
+chirp strobe. The ports, registers and cycle-level behaviour are specified in
+the document "echo_slice interface". This document gives the plan: clocking,
+floorplan, memories, pipelines, budgets and the units that realize them.
+
+2 Clocks, resets and modes
+==========================
+
+The table below lists the clocks.
+
+========== ========= ============== ===================================================
+Clock      Period    Domain         Logic
+========== ========= ============== ===================================================
+clk        941 ps    core           sample path, lanes, channel network, tables, sorter
+cfg_clk    10 ns     configuration  register port and its side of the crossing
+========== ========= ============== ===================================================
+
+The two clocks are asynchronous. Values cross only through two-flop
+synchronizers behind a wrapper, as one request toggle from the configuration
+side with held address and data, and one acknowledge toggle from the core with
+held read data. Each reset is synchronized in its own domain by two flip-flops
+and then used synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. Every clock-gate wrapper ORs its domain's synchronized
+reset into the enable, so that gated registers are reset too.
+
+The core's reset state (reset or initialization) is synchronized into the
+configuration domain, and the configuration reset into the core. While either
+side is in reset, both ends of the crossing are held closed with their toggles
+at 0, so that a reset of one domain never creates or hides a handshake edge.
+The core's reset state lasts at least 256 cycles (the initialization), so the
+configuration side always sees it.
+
+In mode ``func`` ``scan_en`` is 0. In mode ``shift`` ``scan_en`` is 1 and both
+clocks run at 100 MHz. Timing is signed off at SS (0.63 V, 100 C) for setup and
+hold and at FF for hold, with 28 ps setup and 10 ps hold uncertainty and 5%
+derates. The SRAM models have a typical view only and get a 10% derate.
+
+3 Memories and slot plan
+========================
+
+The six macros are the kit's single-port memories. Their pins lie on the left
+edge on M4, and M1 to M4 are blocked over them. Each is placed behind a wrapper
+whose macro instance is ``u_macro``.
+
+=============================== ================= =============== =====================================
+Wrapper instance                Macro             Size (um)       Use
+=============================== ================= =============== =====================================
+u_delay_line.u_replica0, 1      fakeram_256x128   16.72 x 84.00   delay line, 256 words of four samples
+u_scatter_ingest.u_table0, 1    fakeram_256x64    16.72 x 42.00   ping-pong scatterer tables
+u_range_sort.u_list             fakeram_256x64    16.72 x 42.00   range-ordered list
+u_range_sort.u_counts           fakeram7_256x32   8.36 x 42.00    counts per bin, then start pointers
+=============================== ================= =============== =====================================
+
+A word period is eight cycles, numbered by the word cycle 0 to 7. In cycle 0
+both replicas write the same word. Cycles 1 to 7 are read slots. Lane l reads
+replica l mod 2 in slot 1 + floor(l / 2), so each replica serves at most four
+lanes, in slots 1 to 4, and each read bus fans out to half the lanes.
+
+A lane with delay d = 4a + b reads word W - a in every period, where W is the
+word written in cycle 0 of that period, and keeps the word that it read in the
+previous period. Its window of two words then holds every sample that its four
+outputs of the next period need, at offset j + 4 - b for output j. The oldest
+word that a lane can need (delay 1,023) is read in the period before the write
+that overwrites it, so the write and read order within a period never loses a
+word.
+
+4 Sample path and latency
+=========================
+
+The datapath advances every second cycle. A lane produces one complex sample
+every two cycles, and each sample takes six products: four for the rotation and
+two for the amplitude. Each lane has two 16 x 12 rotation multipliers, which
+compute I' in one cycle and Q' in the next, and one 17 x 6 amplitude
+multiplier, which takes I' and Q' on alternate cycles. Cosine and sine come from
+one shared quarter-wave table, looked up on alternate cycles and held. Every
+product takes two pipeline stages (partial-product tree, then the
+carry-propagate add with rounding), because one 16 x 12 product needs about 900
+ps of LVT logic at SS. The channel network adds I and Q in alternate cycles
+with eight masked adder trees, and the cascade adds all sixteen values in one
+cycle.
+
+The budget below follows the first sample of a word at delay 0, from its port
+cycle to the cycle in which its sum is on ``casc_out_data``. Because the output
+stream has the same cadence as the input, every sample then has the same
+latency.
+
+====================================================== ======
+Stage                                                  Cycles
+====================================================== ======
+input register                                         1
+wait for the fourth sample of the word                 6
+write slot                                             1
+wait for the latest read slot (slot 4)                 3
+SRAM read                                              1
+read register                                          1
+holding register                                       1
+common window load                                     1
+sample select                                          1
+rotation, two stages                                   2
+I' and Q' register                                     1
+amplitude, two stages                                  2
+channel adder tree, two stages                         2
+I and Q pairing                                        1
+cascade add with saturation                            1
+cascade output register                                1
+total                                                  26
+====================================================== ======
+
+The bound is 32 cycles, so 6 cycles remain. The cascade path takes exactly four
+cycles: the input register at the west edge, a register on the way to the
+centre, the add and saturation register at the centre and the output register
+at the east edge. The count is even, so the sample cadence keeps its phase from
+slice to slice, and a cascade beat meets the local sum of the same input sample
+when each slice's input arrives four cycles after its upstream neighbour's.
+
+5 Table path and throughput
+===========================
+
+Records arrive at up to one a cycle behind a two-entry skid buffer, so that
+``scat_ready`` comes from a register. The sorter works on one table while the
+other buffer fills. The counts memory is single-ported, so each
+read-modify-write takes two cycles. The table below gives the budget for a full
+table of 256 records.
+
+=================================================== ======
+Pass                                                Cycles
+=================================================== ======
+count: one read-modify-write per record             512
+prefix: one read and one write per bin              512
+place: pointer read-modify-write and list write     512
+select: one list record a cycle into the queue      256
+allocate and load the waiting set                   16
+total                                               1,808
+=================================================== ======
+
+The bound is 2,048 cycles. All 256 counts are cleared during every select pass,
+whatever the number of records, and by the initialization after every core
+reset. Back-to-back records in one bin are forwarded, not read again.
+
+6 Floorplan
+===========
+
+The die is a rectangle 1.3 wide for 1 high. Its area is the synthesized
+standard-cell area with scan flip-flops, plus taps and macros, divided by 0.48.
+At 50,000 cells and 5,270 um2 of macros that gives about 182 x 140 um. The
+outline is fixed at RTL freeze and never grows.
+
+========================= ========================================================== ======================
+Macro                     Place                                                      Orientation
+========================= ========================================================== ======================
+replica 0                 west edge, from the south edge up                          MY, pins face east
+replica 1                 east edge, from the south edge up                          R0, pins face west
+table 0, table 1          north edge, west of centre, one logic channel between      MY and R0, pins face
+                                                                                     the channel
+list, counts              north edge, east of centre, the sort channel between       MY and R0, pins face
+                                                                                     the channel
+========================= ========================================================== ======================
+
+The west edge above replica 0 holds the sample and cascade input pins and their
+registers, and the east edge above replica 1 the cascade output pins and
+registers. The scatterer stream pins sit above the ingest channel, the chirp
+strobe at the north centre, and the register port at the north-east corner.
+Lanes 0, 2 and 4 sit between replica 0 and the centre, lanes 1, 3 and 5
+between the centre and replica 1, and the channel network at the centre, where
+the lane buses and the cascade meet. Macros keep a 2 um halo, and the channels
+in front of their pins get soft blockages. West and east pins use M4 and M6,
+north and south pins M5 and M7.
+
+Signal routing uses M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+over the whole core and the macros, and M8 and M9 straps above. The block's
+supply pins are its M9 straps. Static drop must stay within 2% per rail, with 4
+mW for each replica and 2 mW for each other macro. The chip's own drop adds to
+the block's, so the grid is designed for at most 1% at the block, measured with
+feed points on the M9 straps at the pitch of the chip grid.
+
+7 Units
+=======
+
+The RTL has one module per file. The estimates below are for LANES = 6 and are
+checked at the first synthesis.
+
+==================== ============================================================ ========
+Unit                 Function                                                     Cells
+==================== ============================================================ ========
+core_reset           reset synchronizer, initialization sequencer                 100
+sample_in            input register, cadence, assembles four samples into a word  800
+delay_line           two replica wrappers, slot sequencer, read registers         1,500
+lane (x LANES)       holding word, window, sample select, phase accumulator,      5,000
+                     sine table, two rotation and one amplitude multiplier        each
+channel_network      masked adder trees, cascade registers, saturating adders     8,000
+scatter_ingest       strobe register, skid buffer, ping-pong tables, closing      800
+range_sort           count, prefix, place and select passes                       2,500
+topk_queue           LANES-entry sorted insertion queue, one record a cycle       3,000
+tap_alloc            waiting and active sets, switch at the strobe                1,500
+csr_port             register port, crossing, core registers and counters         2,000
+total                                                                             about 50,000
+==================== ============================================================ ========
+
+Wrappers hold the library-specific parts: ``sram_256x128``, ``sram_256x64``
+and ``sram_256x32`` (one macro each), ``clock_gate`` (an ICG cell with its test
+enable on ``scan_en``) and ``sync_bit`` (two flip-flops).
+
+7.1 Signals between units
+-------------------------
+
+The word cycle, the cadence and the tap switch are shared by several units.
+Their timing is fixed here so that the units agree.
+
+===================== ============== =================================================================
+Signal                From           Meaning
+===================== ============== =================================================================
+core_rst              core_reset     synchronized core reset, active high
+init_busy, init_addr  core_reset     initialization: writes zero to word init_addr of the delay line
+                                     and counts memories, one word a cycle, 256 cycles
+word_cycle[2:0]       sample_in      word cycle; 0 is the write slot. It is held at 1 until the
+                                     cadence starts, and is 1 in the cycle in which sample 0 of a
+                                     word is at the port
+cadence_on            sample_in      1 from the cycle after sample 0 is taken
+word_data[127:0]      sample_in      word to write, valid in word cycle 0 (samples 0 to 3 of the word,
+                                     sample j at bits [32j+31:32j], I in the low half)
+rd_data0, rd_data1    delay_line     read registers of replicas 0 and 1. The word read in slot s is
+                                     there in word cycle s + 2
+lane_word_offset[l]   lane           a = delay / 4 of the lane's reading tap, used in its slot
+strobe                scatter_ingest chirp_strobe registered at the north edge (port cycle + 1)
+set_*[l], set_count   tap_alloc      the active set, changed only at the end of tap_switch
+tap_switch            tap_alloc      high in the word cycle 0 in which the waiting set becomes active;
+                                     the first word cycle 0 that is at least two cycles after the
+                                     strobe's port cycle
+lane_out[l][15:0]     lane           rendered I in even word cycles, Q in odd ones; 0 when idle or muted
+lane_channel[l][2:0]  lane           channel of the sample on lane_out
+ctrl_enable, ctrl_head, chan_en      csr_port core registers
+===================== ============== =================================================================
+
+A lane takes the new read offset from ``tap_switch`` on, mutes the output word
+that its next window would hold (the one selected in the following period),
+and takes the new select offset, phase, gain and channel for the period after
+that. The sample of lane l's window picked in word cycle 2j is output j of the
+period, and ``lane_out`` carries its I six cycles later.
+
+8 Formats
+=========
+
+Records, rounding, saturation and the sine table are given in the document
+"echo_slice interface", sections 4.1 and 5. The top-K key is the gain,
+MANTISSA shifted left by (15 - SHIFT), 21 bits. The rotated I' and Q' are
+carried at 17 bits into a 17 x 6 amplitude multiplier, and the rounded product
+is limited to 16 bits, because a full-scale sample rotated by 45 degrees
+reaches 46,341. The channel sum is exact (19 bits) until the upstream value is
+added, and is then limited to 16 bits.
+
+9 Test, clock gating and cells
+==============================
+
+All flip-flops are scan flip-flops. There are 16 chains: 15 in the ``clk``
+domain of balanced length and one in the ``cfg_clk`` domain, so no lockup
+latches are needed. Every clock gate is a wrapped ICG cell with its test enable
+on ``scan_en``. The half-rate datapath, the word registers, the tap registers,
+the sorter and the top-K queue are clock-gated. LVT is the main threshold, and
+SLVT may be used on critical paths up to 25% of the cells. The clock tree uses
+LVT buffers.
+
+10 Sizing
+=========
+
+LANES is set after the first synthesis to the value from 4 to 8 whose cell
+count is nearest 50,000. No unit is shrunk or padded to reach the count.

@@ -1,0 +1,25 @@
+// ============================================================================
+// sram_256x32.sv
+// Single-port 256x32 SRAM wrapper
+// ============================================================================
+
+module sram_256x32 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [31:0]  wdata,
+  output logic [31:0]  rdata
+);
+
+  // Read data follows in the next cycle. A write returns the old word.
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
