@@ -238,7 +238,8 @@ last sample 4w+3 is taken in a cycle after t_s. Then:
 
 If no set is waiting, the old set stays active, its phases run on, and
 NOT_READY_COUNT adds one. A strobe before the cadence has started (section 3.1)
-is held until it starts, and w is then 0. Strobes must be at least 32 cycles
+is held until it starts, and w is then 0. Of several strobes before the cadence
+starts, the last that finds a set waiting decides the set. Strobes must be at least 32 cycles
 apart. After a core reset no set is active and every lane is idle.
 
 7 Resets
@@ -248,7 +249,7 @@ apart. After a core reset no set is active and every lane is idle.
 ----------------------
 
 ``rst_n`` is asynchronous at the pin and is synchronized in the core by two
-flip-flops, so it takes effect two or three cycles after it falls and ends two
+flip-flops, so it takes effect within four cycles after it falls and ends two
 or three cycles after it rises. While it acts, and during the initialization
 that follows, ``scat_ready`` and ``casc_out_valid`` are 0 and the sample input
 and cascade input are ignored.
@@ -264,8 +265,8 @@ if a buffer is free) and the sample cadence waits for ``rx_valid``
 7.2 Configuration reset (cfg_rst_n)
 -----------------------------------
 
-``cfg_rst_n`` is synchronized in the configuration domain by two flip-flops. It
-returns the register port and the configuration side of the clock-domain
+``cfg_rst_n`` is synchronized in the configuration domain by two flip-flops, so
+it takes effect two or three ``cfg_clk`` cycles after it falls. It returns the register port and the configuration side of the clock-domain
 crossing to idle. An access in progress is abandoned and gets no acknowledge. A
 write that was abandoned may or may not have taken effect in the core, and it
 takes effect at most once. No command is created or repeated by the reset. The
@@ -280,9 +281,12 @@ accepted and acknowledged.
 
 Commands cross from the configuration side to the core as a request toggle
 with held data, and come back as an acknowledge toggle with held read data.
-On a reset of either domain both ends of the crossing close: each side clears
-its toggle and its last-seen value to 0, and neither acts on the other until it
-has seen the far side's reset end. The core's reset state is seen by the
+On a reset of either domain both ends of the crossing close: the configuration
+side clears its request toggle and the core its acknowledge toggle to 0, and
+neither acts on the other until it has seen the far side's reset end. The
+core's last-seen value follows the request toggle while its end is closed, so
+it is 0 when the core reopens. A request that reaches a closed core is not
+executed. The core's reset state is seen by the
 configuration side for at least the 256 cycles of initialization, and the
 configuration side's for at least two ``cfg_clk`` cycles, which is long enough
 for each synchronizer to settle.
@@ -309,7 +313,10 @@ configuration side answers core registers itself: a read returns 0, a write is
 dropped, and STATUS.ACCESS_IN_RESET is set. An access that is waiting on the
 crossing when the core enters reset is answered in the same way, once.
 
-Accesses to unused addresses are acknowledged, read 0 and ignore writes.
+Accesses to unused addresses are answered by the configuration side in the
+next cycle: they read 0, ignore writes and never set STATUS.ACCESS_IN_RESET. A
+strobe during the initialization after a core reset is processed like any
+other, so it can add to NOT_READY_COUNT.
 
 8.2 Registers
 -------------

@@ -139,8 +139,10 @@ when each slice's input arrives four cycles after its upstream neighbour's.
 5 Table path and throughput
 ===========================
 
-Records arrive at up to one a cycle behind a two-entry skid buffer, so that
-``scat_ready`` comes from a register. The sorter works on one table while the
+Records arrive at up to one a cycle into a port register. ``scat_ready`` is a
+register computed from the next state of the port register and the table
+buffers, so one register of slack is enough and no record is lost or taken
+twice. The sorter works on one table while the
 other buffer fills. The counts memory is single-ported, so each
 read-modify-write takes two cycles. The table below gives the budget for a full
 table of 256 records.
@@ -158,7 +160,9 @@ total                                               1,808
 
 The bound is 2,048 cycles. All 256 counts are cleared during every select pass,
 whatever the number of records, and by the initialization after every core
-reset. Back-to-back records in one bin are forwarded, not read again.
+reset. Each record's write-back comes before the next record's read, so records
+in one bin need no forwarding. A table of n records takes T_sort = 5n + 523
+cycles from its last record to the waiting set, 1,803 for 256 records.
 
 6 Floorplan
 ===========
