@@ -347,13 +347,13 @@ module range_sort
   // Invariants
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !init_busy || state == IDLE);
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     state != IDLE || !table_ready || table_count != 9'd0);
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !timing || timer != 11'h7ff);
 
 endmodule

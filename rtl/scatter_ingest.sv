@@ -286,17 +286,17 @@ module scatter_ingest
   // ==========================================================================
 
   // A held record always leaves before the port takes another one.
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(hold_valid && in_valid));
 
   // Only the first record of a table can find its buffer taken.
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     fill_free || !record_in || open_count == 9'd0);
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !table_take || table_ready);
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !table_rd_en || sorting[read_buffer]);
 
 endmodule

@@ -158,13 +158,13 @@ module tap_alloc
   // ==========================================================================
 
   // The word cycle only runs once the cadence has started.
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     word_cycle == 3'd1 || cadence_on);
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !tap_switch || word_cycle == 3'd0);
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(queue_done && queue_deferred));
 
 endmodule

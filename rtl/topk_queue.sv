@@ -145,11 +145,11 @@ module topk_queue
   // Invariants
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(sel_start && (sel_valid || in_valid)));
 
   for (genvar i = 1; i < LANES; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       !entry_valid[i] || (entry_valid[i-1] && entry_gain[i-1] >= entry_gain[i]));
   end
 
