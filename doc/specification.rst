@@ -187,8 +187,8 @@ The west edge above replica 0 holds the sample and cascade input pins and their
 registers, and the east edge above replica 1 the cascade output pins and
 registers. The scatterer stream pins sit above the ingest channel, the chirp
 strobe at the north centre, and the register port at the north-east corner.
-Lanes 0, 2 and 4 sit between replica 0 and the centre, lanes 1, 3 and 5
-between the centre and replica 1, and the channel network at the centre, where
+The even lanes, which read replica 0, sit between replica 0 and the centre,
+the odd lanes between the centre and replica 1, and the channel network at the centre, where
 the lane buses and the cascade meet. Macros keep a 2 um halo, and the channels
 in front of their pins get soft blockages. West and east pins use M4 and M6,
 north and south pins M5 and M7.
@@ -203,8 +203,8 @@ feed points on the M9 straps at the pitch of the chip grid.
 7 Units
 =======
 
-The RTL has one module per file. The estimates below are for LANES = 6 and are
-checked at the first synthesis.
+The RTL has one module per file. The estimates below are those of the plan, for
+LANES = 6; section 10 gives the synthesized counts.
 
 ==================== ============================================================ ========
 Unit                 Function                                                     Cells
@@ -290,4 +290,21 @@ LVT buffers.
 =========
 
 LANES is set after the first synthesis to the value from 4 to 8 whose cell
-count is nearest 50,000. No unit is shrunk or padded to reach the count.
+count is nearest 50,000. No unit is shrunk or padded to reach the count. The
+table below gives the first synthesis at each value (slow corner, LVT with
+SLVT allowed, every register kept, before scan insertion; run r01).
+
+===== ====== ========= ==================
+LANES Cells  Registers Cell area (um2)
+===== ====== ========= ==================
+4     23,895 6,318     8,730
+5     28,531 7,271     9,385
+6     32,401 8,192     9,952
+7     36,451 9,113     10,561
+8     40,266 10,034    11,128
+===== ====== ========= ==================
+
+No value comes near 50,000, because a lane takes about 4,000 cells and the
+channel network about 6,400, against the plan's 5,000 and 8,000. LANES is 8,
+whose count is the nearest. The cell area includes the 5,267 um2 of the six
+macros.

@@ -6,10 +6,9 @@
 package echo_pkg;
 
   // sizing
-  localparam int LANES        = 6;
+  localparam int LANES        = 8;
   localparam int LANE_BITS    = 4;
   localparam int CHANNELS     = 8;
-  localparam int TABLE_DEPTH  = 256;
 
   // record fields
   localparam int DELAY_LSB     = 0;
