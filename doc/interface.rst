@@ -103,6 +103,9 @@ of each slice exactly four cycles after that of its upstream neighbour, so a
 beat carrying upstream sample n meets the local contribution of the same
 sample.
 
+A beat that arrives off the sample phase, so that no local contribution is due
+in cycle t + 4, leaves as the saturated upstream value alone.
+
 In the head slice (CTRL.HEAD = 1) ``casc_in_valid`` and ``casc_in_data`` are
 ignored, and ``casc_out_valid`` is high in cycle rx(n) + 26 for every sample n,
 carrying the local contribution alone (saturated to 16 bits).
@@ -155,7 +158,8 @@ A chirp strobe that finds a table open (at least one record accepted, no
 ``scat_last`` yet) closes it as incomplete: the table is discarded and
 INCOMPLETE_COUNT adds one. The records that follow, up to and including the
 next record with ``scat_last``, are discarded too, because they are the rest of
-the interrupted table. The next table starts with the record after that.
+the interrupted table. The next table starts with the record after that. A strobe that arrives while
+those records are being discarded finds no table open and is not counted.
 
 A record accepted in the same cycle as a chirp strobe at the port counts as
 accepted before the strobe.
@@ -258,9 +262,9 @@ A core reset clears the active and waiting sets, discards both table buffers
 and any open table, stops the sorter, returns CTRL and CHAN_EN to their reset
 values and clears every counter. After it ends, an initialization of 256 cycles
 writes zero to every word of the counts memory and of both delay-line replicas.
-When it ends the stream is ready (``scat_ready`` rises in the following cycle,
-if a buffer is free) and the sample cadence waits for ``rx_valid``
-(section 3.1). The configuration side is not reset by ``rst_n``.
+The first cycle after it is still ignored at the ports. From the cycle after
+that, in which ``scat_ready`` rises, records, samples and cascade beats count,
+and the sample cadence waits for ``rx_valid`` (section 3.1). The configuration side is not reset by ``rst_n``.
 
 7.2 Configuration reset (cfg_rst_n)
 -----------------------------------
@@ -273,8 +277,9 @@ takes effect at most once. No command is created or repeated by the reset. The
 core keeps rendering with its registers as they were, and its counters keep
 counting. STATUS.ACCESS_IN_RESET is cleared.
 
-A request in the first ``cfg_clk`` cycle after the configuration reset ends is
-accepted and acknowledged.
+``cfg_rst_n`` must stay low for at least three ``cfg_clk`` cycles. A request
+in the first ``cfg_clk`` cycle after the configuration reset ends is accepted
+and acknowledged.
 
 7.3 The crossing under one-domain resets
 ----------------------------------------
@@ -346,7 +351,8 @@ Address Name              Side  Access  Fields (reset value)
 
 A change of CTRL.ENABLE takes effect at an output word boundary within 16
 cycles of the write's arrival in the core; samples in that window may be
-rendered either way. CHAN_EN is read by the sorter when a record is selected.
+rendered either way. CHAN_EN is read by the sorter when a record is selected. CTRL.HEAD is set
+before the sample cadence starts and is not changed while samples flow.
 
 9 Requests that meet
 ====================

@@ -109,8 +109,15 @@ module channel_network
   // ==========================================================================
 
   logic flush;
+  logic init_tail;
 
-  assign flush = core_rst | init_busy;
+  // Beats count from the cycle in which scat_ready first rises, one cycle
+  // after the initialization, as samples do.
+  always_ff @(posedge clk) begin
+    init_tail <= init_busy;
+  end
+
+  assign flush = core_rst | init_busy | init_tail;
 
   // input register, west edge
   logic         in_clk;

@@ -19,6 +19,7 @@ module sample_in (
   logic              cadence_start;
   logic [31:0]       sample;
   logic [2:0][31:0]  stage;
+  logic              init_tail;
 
   // input register
   always_ff @(posedge clk) begin
@@ -26,7 +27,13 @@ module sample_in (
   end
 
   // cadence and word cycle
-  assign cadence_start = rx_valid & ~cadence_on & ~init_busy;
+  // Samples count from the cycle in which scat_ready first rises, one cycle
+  // after the initialization, so that every input port opens together.
+  always_ff @(posedge clk) begin
+    init_tail <= init_busy;
+  end
+
+  assign cadence_start = rx_valid & ~cadence_on & ~init_busy & ~init_tail;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
