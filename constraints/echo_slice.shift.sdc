@@ -1,0 +1,48 @@
+# ==============================================================================
+# echo_slice.shift.sdc    scan shift mode constraints
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Scan enable is held high for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] echo_slice.common.sdc]
+
+# ------------------------------------------------------------------------------
+# Port budgets, counted from the mean clock arrival at the registers
+# ------------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival clk]
+set config [at_mean_arrival cfg_clk]
+
+set core_inputs  [get_ports {rx_valid rx_i[*] rx_q[*] casc_in_valid casc_in_data[*]
+                             scat_valid scat_last scat_data[*] chirp_strobe scan_en
+                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                             scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                             scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {casc_out_valid casc_out_data[*] scat_ready
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                             scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                             scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set config_inputs  [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*] scan_in[15]}]
+set config_outputs [get_ports {csr_ack csr_rdata[*] scan_out[15]}]
+
+set_input_delay  {*}$core   -max 5000 $core_inputs
+set_input_delay  {*}$core   -min 0    $core_inputs
+set_output_delay {*}$core   -max 5000 $core_outputs
+set_output_delay {*}$core   -min 0    $core_outputs
+set_input_delay  {*}$config -max 5000 $config_inputs
+set_input_delay  {*}$config -min 0    $config_inputs
+set_output_delay {*}$config -max 5000 $config_outputs
+set_output_delay {*}$config -min 0    $config_outputs
