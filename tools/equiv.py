@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# equiv.py    eqcheck job: placed netlist against the RTL
+# ==============================================================================
+"""Usage: equiv.py NETLIST FOLDER
+
+Writes the reference with gatesyn, a copy of the netlist without the scan
+outputs and the job file, then runs eqcheck. Exits with eqcheck's code, so only
+a proof passes. The variables of flow/flow.mk must be exported.
+"""
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+netlist, folder = sys.argv[1], sys.argv[2]
+top = os.environ["DESIGN_TOP"]
+sources = os.environ["DESIGN_FILES"].split()
+libraries = os.environ["LIB_FILES"].split()
+synth_dir = os.environ["SYNTH_DIR"]
+threads = os.environ.get("THREADS", "8")
+scan_outputs = ["scan_out"]
+clocks = ["clk", "cfg_clk"]
+resets = {"rst_n": 0, "cfg_rst_n": 0}
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs
+# in the real folder with the inputs one folder below.
+work = os.path.realpath(folder)
+inputs = os.path.join(work, "in")
+shutil.rmtree(work, ignore_errors=True)
+os.makedirs(inputs)
+
+# ------------------------------------------------------------------------------
+# Reference, without the scan outputs
+# ------------------------------------------------------------------------------
+reference = [
+    "gatesyn", "ref", "--top", top, "-o", os.path.join(inputs, "ref.v"),
+    "--findings", os.path.join(work, "ref.findings"), "--threads", threads,
+]
+for library in libraries:
+    reference += ["--lib", library]
+for port in scan_outputs:
+    reference += ["--remove-port", port]
+subprocess.run(reference + sources, check=True)
+
+# ------------------------------------------------------------------------------
+# Netlist copy, with the scan outputs made inner wires
+# ------------------------------------------------------------------------------
+text = open(netlist).read()
+for port in scan_outputs:
+    header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+    ports = [name.strip() for name in header.group(1).split(",")]
+    ports = [name for name in ports if name != port]
+    text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
+    text = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;",
+                  lambda match: "wire" + (match.group(1) or "") + " " + port + ";", text)
+open(os.path.join(inputs, "net.v"), "w").write(text)
+
+shutil.copytree(os.path.join(synth_dir, "hints"), os.path.join(inputs, "hints"))
+
+# ------------------------------------------------------------------------------
+# Job
+# ------------------------------------------------------------------------------
+def quoted(items):
+    return "[" + ", ".join("'" + item + "'" for item in items) + "]"
+
+job = f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '{top}'
+verilog_design2_top: '{top}'
+liberty_files: {quoted(libraries)}
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: {quoted(clocks)}
+constants: {{scan_en: 0}}
+reset: {{{", ".join(f"{name}: {level}" for name, level in resets.items())}}}
+reset_cycles: 4
+control_rule: off
+clock_gates: as_enables
+hints: ['in/hints']
+threads: {threads}
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+"""
+open(os.path.join(work, "job.yaml"), "w").write(job)
+
+# ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+sys.exit(result.returncode)
