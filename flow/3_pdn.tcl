@@ -1,0 +1,63 @@
+# ==============================================================================
+# 3_pdn.tcl    power grid from the M1 rails to the M9 pins
+# ==============================================================================
+
+source flow/common.tcl
+open_stage 2_taps
+
+proc strap {grid layer settings} {
+  add_pdn_stripe -grid $grid -layer $layer -width [dict get $settings width] \
+    -spacing [dict get $settings spacing] -pitch [dict get $settings pitch] \
+    -offset [dict get $settings offset]
+}
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+strap core M5 $m5_strap
+strap core M6 $m6_strap
+strap core M8 $m8_strap
+strap core M9 $m9_strap
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M7 carries signals only, so M6 reaches M9 by stacked vias. The default via
+# arrays above M6 are denser than the rule deck allows, so the cut pitch
+# spreads them.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
+
+# ------------------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------------------
+# The core straps run on over the SRAMs, whose obstructions end at M4, and the
+# M5 straps land on the M4 supply bars of every macro.
+define_pdn_grid -name macros -macro -voltage_domains CORE \
+  -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+check_supply_pins
+check_supply_grid
+
+report_stage 3_pdn
+save_stage 3_pdn

@@ -1,0 +1,50 @@
+# ==============================================================================
+# settings.tcl    layout settings for echo_slice, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set core_utilization     0.48
+set core_aspect_ratio    1.3
+set core_margin          2.16
+set site_name            asap7sc7p5t
+set macro_halo           2.0
+set ingest_channel       20.0
+set ingest_channel_share 0.33
+set sort_channel         20.0
+set sort_channel_share   0.67
+set pin_keepout_depth    4.0
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers   {M5 M7}
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set tap_master           TAPCELL_ASAP7_75t_L
+set tap_distance         25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width           0.018
+
+# Most of the static drop lies on the M1 and M2 rails between the M5 straps,
+# so these stand close together.
+set m5_strap             {width 0.120 spacing 0.072 pitch 2.16 offset 1.50}
+set m6_strap             {width 0.288 spacing 0.096 pitch 2.88 offset 1.50}
+set m8_strap             {width 1.600 spacing 1.000 pitch 12.0 offset 3.00}
+set m9_strap             {width 1.600 spacing 1.000 pitch 12.0 offset 3.00}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_chains          16
+set scan_twins           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density        0.60
