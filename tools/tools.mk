@@ -28,6 +28,14 @@ VIEWER_RUN     = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -
 SIM            = poppy
 SIM_RUN        = $(SIM) sim
 
+# $(call sim_bench,FILELIST,TOP) compiles and runs a bench top in four states
+sim_bench      = $(SIM_RUN) -f $(1) +incdir+model --top $(2) --seed 1 --timescale 1ns/1ps
+
+# $(call sim_gates,FILELIST,TOP) runs a netlist with its cell models, with
+# no delays, from a file list that may also hold plusargs
+SIM_THREADS    = 4
+sim_gates      = $(SIM_RUN) -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --timescale 1ns/1ps
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
