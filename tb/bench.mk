@@ -1,0 +1,89 @@
+# ==============================================================================
+# bench.mk    sine table, model test and testbench runs
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Sine table
+# ------------------------------------------------------------------------------
+sine:
+	python3 scripts/gen_sine_table.py
+
+check-sine:
+	python3 scripts/gen_sine_table.py --check
+
+# ------------------------------------------------------------------------------
+# Model and testbench in Verilator
+# ------------------------------------------------------------------------------
+BENCH_DIR     = build/bench
+BENCH_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_MODELS  = $(wildcard tb/models/*.sv)
+BENCH_RUNS    = test=workload test=taps test=tables test=reset_mid_sort test=counters \
+                test=cascade test=registers test=core_reset test=cfg_reset \
+                test=random,seed=1 test=random,seed=2
+CHAIN_RUNS    = seed=1 seed=2
+VERILATE      = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+                -Wno-style -Wno-UNOPTFLAT --output-split-cfuncs 1000 -Imodel
+VERILATE_MAKE = make -s -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1
+
+model-test:
+	$(VERILATE) --top-module echo_model_selftest -o selftest --Mdir $(BENCH_DIR)/selftest \
+	  model/echo_model.sv model/echo_model_selftest.sv
+	$(VERILATE_MAKE) -C $(BENCH_DIR)/selftest -f Vecho_model_selftest.mk
+	$(BENCH_DIR)/selftest/selftest | tee $(BENCH_DIR)/selftest.log
+	grep -qx "MODEL SELFTEST PASS" $(BENCH_DIR)/selftest.log
+
+$(BENCH_DIR)/%/bench: tb/echo_%_tb.sv model/echo_model.sv model/quarter_sine_table.svh $(BENCH_RTL) $(BENCH_MODELS)
+	$(VERILATE) --top-module echo_$*_tb -o bench --Mdir $(BENCH_DIR)/$* \
+	  $(BENCH_RTL) $(BENCH_MODELS) model/echo_model.sv $<
+	$(VERILATE_MAKE) -C $(BENCH_DIR)/$* -f Vecho_$*_tb.mk
+
+# every run prints BENCH PASS as its last verdict, or the target fails
+bench: $(BENCH_DIR)/slice/bench $(BENCH_DIR)/chain/bench
+	@fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/slice/bench $$(echo +$$run | sed 's/,/ +/g') +period_ns=0.941 > $(BENCH_DIR)/slice/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/slice/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || fail=1; \
+	done; \
+	for run in $(CHAIN_RUNS); do \
+	  $(BENCH_DIR)/chain/bench +$$run +period_ns=0.941 > $(BENCH_DIR)/chain/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/chain/$$run.log | tail -1); \
+	  echo "chain $$run: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || fail=1; \
+	done; \
+	exit $$fail
+
+.PHONY: sine check-sine model-test bench
+
+# ------------------------------------------------------------------------------
+# Testbench in the four-state simulator
+# ------------------------------------------------------------------------------
+# The same runs as above, in the team's simulator, from a file list of the RTL,
+# the behavioural macro models and the bench.
+SIM_DIR = $(BENCH_DIR)/sim
+
+$(SIM_DIR)/%.f: design.json $(BENCH_MODELS) | $(SIM_DIR)/.
+	@{ for file in $(BENCH_RTL) $(BENCH_MODELS) model/echo_model.sv tb/echo_$*_tb.sv; do echo $$file; done; } > $@
+
+$(SIM_DIR)/.:
+	@mkdir -p $@
+
+.PHONY: sim
+sim: $(SIM_DIR)/slice.f $(SIM_DIR)/chain.f
+	@fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(call sim_bench,$(SIM_DIR)/slice.f,echo_slice_tb) $$(echo +$$run | sed 's/,/ +/g') +period_ns=0.941 \
+	    > $(SIM_DIR)/$$run.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict} (exit $$status)"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || fail=1; \
+	done; \
+	for run in $(CHAIN_RUNS); do \
+	  $(call sim_bench,$(SIM_DIR)/chain.f,echo_chain_tb) +$$run +period_ns=0.941 \
+	    > $(SIM_DIR)/chain_$$run.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/chain_$$run.log | tail -1); \
+	  echo "chain $$run: $${verdict:-no verdict} (exit $$status)"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || fail=1; \
+	done; \
+	exit $$fail

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.sv
+// Single-port 256 x 64 memory, behavioural
+// ============================================================================
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // A read returns the word held before a write in the same cycle.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
