@@ -26,19 +26,21 @@ signoff-lock:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# The order puts the quick checks first. Every step must pass.
+# The order puts the quick checks first. Every step runs, even after a failure,
+# and the last line counts them.
+CI_STEPS := check-sine model-test bench sim signoff-function place \
+            floorplan-check floorplan-check-bad equiv early
+
 .PHONY: ci
 ci:
-	$(MAKE) check-sine
-	$(MAKE) model-test
-	$(MAKE) signoff-function
-	$(MAKE) chain
-	$(MAKE) place
-	$(MAKE) floorplan-check
-	$(MAKE) floorplan-check-bad
-	$(MAKE) equiv
-	$(MAKE) early
-	@echo "ci: every step passed"
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Help

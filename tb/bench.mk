@@ -26,6 +26,7 @@ VERILATE      = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fa
 VERILATE_MAKE = make -s -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1
 
 model-test:
+	@mkdir -p $(BENCH_DIR)/selftest
 	$(VERILATE) --top-module echo_model_selftest -o selftest --Mdir $(BENCH_DIR)/selftest \
 	  model/echo_model.sv model/echo_model_selftest.sv
 	$(VERILATE_MAKE) -C $(BENCH_DIR)/selftest -f Vecho_model_selftest.mk
@@ -33,6 +34,7 @@ model-test:
 	grep -qx "MODEL SELFTEST PASS" $(BENCH_DIR)/selftest.log
 
 $(BENCH_DIR)/%/bench: tb/echo_%_tb.sv model/echo_model.sv model/quarter_sine_table.svh $(BENCH_RTL) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)/$*
 	$(VERILATE) --top-module echo_$*_tb -o bench --Mdir $(BENCH_DIR)/$* \
 	  $(BENCH_RTL) $(BENCH_MODELS) model/echo_model.sv $<
 	$(VERILATE_MAKE) -C $(BENCH_DIR)/$* -f Vecho_$*_tb.mk
