@@ -255,7 +255,9 @@ tap_switch            tap_alloc      high in the word cycle 0 in which the waiti
                                      strobe's port cycle
 lane_out[l][15:0]     lane           rendered I in even word cycles, Q in odd ones; 0 when idle or muted
 lane_channel[l][2:0]  lane           channel of the sample on lane_out
-ctrl_enable, ctrl_head, chan_en      csr_port core registers
+ctrl_enable           csr_port       CTRL.ENABLE
+ctrl_head             csr_port       CTRL.HEAD
+chan_en               csr_port       CHAN_EN
 ===================== ============== =================================================================
 
 A lane takes the new read offset from ``tap_switch`` on, mutes the output word

@@ -4,9 +4,9 @@
    First synthesis and the choice of LANES
    ============================================================================
 
-===================================
+=====================================
 r01 First synthesis, choice of LANES
-===================================
+=====================================
 
 The complete RTL (commit 32dd9da) was synthesized at the slow corner with the
 project's synthesis script, once for each LANES value from 4 to 8, by changing

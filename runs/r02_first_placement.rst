@@ -1,5 +1,5 @@
 =======================================
-r02: First placement
+r02 First placement
 =======================================
 
 1. Run
@@ -50,16 +50,16 @@ Each stage of the flow is shown below as the placement went on. Slack before
 global placement is on unplaced cells, and the scan enable has no buffer tree
 until the global placer builds one.
 
-=================  =======  ======  ===========  ==========  =============
-Stage              Cells    SLVT    Utilization  Setup WNS   Setup TNS
-=================  =======  ======  ===========  ==========  =============
-Floorplan          40,316   5.2%    44.2%        +33.6 ps    0
-Taps               40,316   5.2%    44.6%        +33.6 ps    0
-Scan swap          40,316   5.2%    47.5%        (unbuffered scan enable)
-Global placement   41,836   9.0%    48.0%        -18.8 ps    -73 ps
-Scan stitching     41,804   9.0%    48.0%        -73.5 ps    -371 ps
-Detailed placement 41,808   9.4%    48.1%        +11.0 ps    0
-=================  =======  ======  ===========  ==========  =============
+==================  =======  ======  ===========  ==========  =============
+Stage               Cells    SLVT    Utilization  Setup WNS   Setup TNS
+==================  =======  ======  ===========  ==========  =============
+Floorplan           40,316   5.2%    44.2%        +33.6 ps    0
+Taps                40,316   5.2%    44.6%        +33.6 ps    0
+Scan swap           40,316   5.2%    47.5%        not timed   not timed
+Global placement    41,836   9.0%    48.0%        -18.8 ps    -73 ps
+Scan stitching      41,804   9.0%    48.0%        -73.5 ps    -371 ps
+Detailed placement  41,808   9.4%    48.1%        +11.0 ps    0
+==================  =======  ======  ===========  ==========  =============
 
 The same flow on the RTL at LANES = 6 gave a die of 175.230 x 136.080 um,
 33,473 cells, 9.1% SLVT and +17.1 ps, so the extra lanes cost no slack.
@@ -113,15 +113,15 @@ is designed for. Most of the drop lay on the M1 and M2 rails between M5
 straps, so the M5 pitch was halved and the M6 pitch cut by a third. Timing
 and routing kept their room, as the table below shows.
 
-=================================  ===============  ===============  ===============
-Figure                             M5 4.32, M6 4.32 M5 2.16, M6 4.32 M5 2.16, M6 2.88
-=================================  ===============  ===============  ===============
-Static drop, VDD                   1.77%            1.07%            0.73%
-Static drop, VSS                   1.66%            0.99%            0.79%
-Setup WNS, placed                  +12.0 ps         +11.4 ps         +11.0 ps
-Setup WNS after a trial route      +10.2 ps         (not run)        +6.2 ps
-Global route overflow              1                (not run)        0
-=================================  ===============  ===============  ===============
+=================================  ================  ================  ================
+Figure                             M5 4.32, M6 4.32  M5 2.16, M6 4.32  M5 2.16, M6 2.88
+=================================  ================  ================  ================
+Static drop, VDD                   1.77%             1.07%             0.73%
+Static drop, VSS                   1.66%             0.99%             0.79%
+Setup WNS, placed                  +12.0 ps          +11.4 ps          +11.0 ps
+Setup WNS after a trial route      +10.2 ps          (not run)         +6.2 ps
+Global route overflow              1                 (not run)         0
+=================================  ================  ================  ================
 
 The equivalence check of the placed netlist gave no answer until both resets
 were named and clock gates were allowed to stand for enables. It then proved
