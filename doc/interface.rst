@@ -193,7 +193,9 @@ A strobe that arrives T_sort or more cycles after the cycle in which a table's
 most 2,048 for every table size, provided the sorter was idle when that
 ``scat_last`` was accepted. A strobe T_sort - 1 cycles after it finds no set
 waiting. SORT_CYCLES reports T_sort for the last table whose sort started with
-the sorter idle.
+the sorter idle. The sorter counts as busy until the end of the cycle in which
+a strobe first finds the previous set waiting, so a table whose ``scat_last``
+is accepted in that cycle is not timed.
 
 5 Rendering arithmetic
 ======================

@@ -1147,8 +1147,14 @@ module echo_slice_tb;
     wait_cycles(60);
 
     // three tables back to back: both buffers fill and scat_ready falls
+    // The first record of the third table finds both buffers taken and
+    // waits in the port until the first table leaves the sorter. It is made
+    // the strongest, so that the set rendered after the strobe shows whether
+    // it was kept.
     for (int number = 0; number < 3; number++) begin
       random_table(10 + number, 1, records);
+      if (number == 2)
+        records[0] = make_record(517, 4, 63, 0, 24'h02A000, 16'h3C00);
       send_table(records, 1, 0);
     end
     wait_stream_empty();
@@ -1216,6 +1222,24 @@ module echo_slice_tb;
     wait_until(complete + 5 * 256 + 523 + 8);
     strobe();
     wait_cycles(100);
+    wait_sorted(sort_cycles);
+    strobe();
+    wait_cycles(100);
+
+    // a table that ends one cycle before the sort of a full table is over
+    // is not timed, so SORT_CYCLES keeps the full table's T_sort
+    random_table(256, 2, records);
+    model.expect_sort_cycles(5 * 256 + 523);
+    send_table(records, 1, 0);
+    wait_stream_empty();
+    complete = last_accept_cycle;
+    wait_until(complete + 5 * 256 + 523 - 2);
+    random_table(1, 2, rest);
+    send_table(rest, 1, 0);
+    wait_stream_empty();
+    if (last_accept_cycle != complete + 5 * 256 + 523 - 1)
+      bench_error($sformatf("the late table ended %0d cycles after the full one, expected %0d",
+                            last_accept_cycle - complete, 5 * 256 + 523 - 1));
     wait_sorted(sort_cycles);
     strobe();
     wait_cycles(100);
