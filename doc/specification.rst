@@ -310,3 +310,26 @@ No value comes near 50,000, because a lane takes about 4,000 cells and the
 channel network about 6,400, against the plan's 5,000 and 8,000. LANES is 8,
 whose count is the nearest. The cell area includes the 5,267 um2 of the six
 macros.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at LANES = 8. The table below gives the frozen figures. From
+here on a change of the RTL needs a reason from a report, a review or a
+failing test, named in its commit.
+
+=================================== ===========================================
+Item                                Value
+=================================== ===========================================
+LANES                               8
+Synthesized cells                   40,322 (10,036 registers)
+Synthesized area                    11,137 um2, of which 5,267 um2 macros
+Die outline                         185.544 x 144.720 um (1.28 : 1)
+Core                                181.224 x 140.400 um
+=================================== ===========================================
+
+The outline follows from section 6: the cells at the size of their scan
+flip-flops (6,709 um2), the taps (152 um2) and the macros fill 48% of a core
+about 1.3 wide for 1 high, and the core and the margin are whole multiples of
+eight rows (2.16 um). The outline is recorded in ``signoff/outline.txt`` and
+never grows.
