@@ -1,0 +1,124 @@
+# ==============================================================================
+# scripts.mk    scan shift, reset simulation and target checks
+# ==============================================================================
+# Included after flow/flow.mk, whose kit, folder and hash variables it uses.
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+# By default the final layout, as the sign-off configuration names it. Give
+# LAYOUT_DEF=build/flow/echo_slice.placed.def to check the placed design.
+SCRIPTS_DIR     := build/scripts
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_REPORT  ?= build/signoff/$(DESIGN_TOP)/report.json
+LAYOUT_DEF      ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"].get("def", ""))' 2>/dev/null)
+START_LAYOUT    ?= $(FLOW_DIR)/4_scan_swap.odb
+OUTLINE         ?= signoff/outline.txt
+
+# The netlist is written from the layout itself, so that it is exactly the
+# one that sign-off reads. GATE_NETLIST can name another.
+LAYOUT_FACTS    := $(SCRIPTS_DIR)/layout.json
+START_FACTS     := $(SCRIPTS_DIR)/start.json
+GATE_NETLIST    ?= $(SCRIPTS_DIR)/layout.v
+
+# Cells come from their Liberty functions, clock gates from a latch model and
+# the memories from the testbench's models.
+CELL_MODELS     := $(SCRIPTS_DIR)/cells.sv
+CELL_LIBERTY    = $(filter-out $(MACRO_LIBS),$(LIB_FILES))
+HAND_MODELS     ?= tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+GATE_MODELS     = $(CELL_MODELS) $(HAND_MODELS)
+
+# ------------------------------------------------------------------------------
+# Layout figures and netlist
+# ------------------------------------------------------------------------------
+$(SCRIPTS_DIR)/layout.sha: $(LAYOUT_DEF) scripts/layout_facts.tcl FORCE
+	@test -n "$(LAYOUT_DEF)" || { echo "$(SIGNOFF_CONFIG) names no DEF under [files]"; exit 1; }
+	$(call input_hashes,$(PNR) $(LAYOUT_DEF))
+
+$(LAYOUT_FACTS) $(SCRIPTS_DIR)/layout.v &: $(SCRIPTS_DIR)/layout.sha
+	FACTS_LAYOUT=$(LAYOUT_DEF) FACTS_JSON=$(LAYOUT_FACTS) FACTS_NETLIST=$(SCRIPTS_DIR)/layout.v \
+	  $(PNR_RUN) scripts/layout_facts.tcl > $(SCRIPTS_DIR)/layout.log 2>&1 || { tail -20 $(SCRIPTS_DIR)/layout.log; exit 1; }
+	@grep -h '^\[facts\]' $(SCRIPTS_DIR)/layout.log
+
+$(SCRIPTS_DIR)/start.sha: $(START_LAYOUT) scripts/layout_facts.tcl FORCE
+	$(call input_hashes,$(PNR) $(START_LAYOUT))
+
+$(START_FACTS): $(SCRIPTS_DIR)/start.sha
+	FACTS_LAYOUT=$(START_LAYOUT) FACTS_JSON=$@ \
+	  $(PNR_RUN) scripts/layout_facts.tcl > $(SCRIPTS_DIR)/start.log 2>&1 || { tail -20 $(SCRIPTS_DIR)/start.log; exit 1; }
+	@grep -h '^\[facts\]' $(SCRIPTS_DIR)/start.log
+
+$(CELL_MODELS): $(GATE_NETLIST) scripts/cell_models.py scripts/gate_netlist.py
+	@python3 scripts/cell_models.py --netlist $(GATE_NETLIST) --liberty $(CELL_LIBERTY) \
+	  --hand $(HAND_MODELS) --out $@
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+# Chains, lengths and inversions are traced in the layout. The netlist is then
+# shifted through with scan_en high and both clocks at 100 MHz.
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+scan_shift  = python3 scripts/scan_shift.py --def $(LAYOUT_DEF) --netlist $(1) --models $(GATE_MODELS) \
+                --bench $(SCAN_BENCH) --out $(2) --sim '$(call sim_gates,$(2)/files.f,scan_shift_tb)'
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(GATE_NETLIST) $(CELL_MODELS)
+	@$(call scan_shift,$(GATE_NETLIST),$(SCRIPTS_DIR)/scan_shift)
+
+# The bad netlist has the scan inputs of flop 100 of chains 2 and 5 swapped.
+# Both chains keep their lengths, so only their own patterns can tell.
+scan-shift-bad: $(GATE_NETLIST) $(CELL_MODELS)
+	@python3 scripts/plant_fault.py swap-scan $(GATE_NETLIST) $(SCRIPTS_DIR)/scan_shift_bad.v --def $(LAYOUT_DEF)
+	@$(call scan_shift,$(SCRIPTS_DIR)/scan_shift_bad.v,$(SCRIPTS_DIR)/scan_shift_bad) \
+	  > $(SCRIPTS_DIR)/scan_shift_bad.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|SCAN SHIFT' $(SCRIPTS_DIR)/scan_shift_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the scan shift passed a bad netlist"; exit 1; fi; \
+	  grep -q '^FAIL chain  2 ' $(SCRIPTS_DIR)/scan_shift_bad.log || { echo "chain 2 not caught"; exit 1; }; \
+	  grep -q '^FAIL chain  5 ' $(SCRIPTS_DIR)/scan_shift_bad.log || { echo "chain 5 not caught"; exit 1; }; \
+	  echo "bad scan netlist caught (exit $$status)"
+
+# ------------------------------------------------------------------------------
+# Four-state reset
+# ------------------------------------------------------------------------------
+RESET_BENCH := tests/reset/reset_sim_tb.sv
+reset_sim   = python3 scripts/reset_sim.py --netlist $(1) --models $(GATE_MODELS) --bench $(RESET_BENCH) \
+                --out $(2) --sim '$(call sim_gates,$(2)/files.f,reset_sim_tb)'
+
+.PHONY: reset-sim reset-sim-bad
+reset-sim: $(GATE_NETLIST) $(CELL_MODELS)
+	@$(call reset_sim,$(GATE_NETLIST),$(SCRIPTS_DIR)/reset_sim)
+
+# The bad netlist has the scat_ready register fed from its own output, so
+# that the reset never reaches it.
+reset-sim-bad: $(GATE_NETLIST) $(CELL_MODELS)
+	@python3 scripts/plant_fault.py cut-reset $(GATE_NETLIST) $(SCRIPTS_DIR)/reset_sim_bad.v
+	@$(call reset_sim,$(SCRIPTS_DIR)/reset_sim_bad.v,$(SCRIPTS_DIR)/reset_sim_bad) \
+	  > $(SCRIPTS_DIR)/reset_sim_bad.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|RESET SIM' $(SCRIPTS_DIR)/reset_sim_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the reset simulation passed a bad netlist"; exit 1; fi; \
+	  grep -q '^FAIL scat_ready ' $(SCRIPTS_DIR)/reset_sim_bad.log || { echo "scat_ready not caught"; exit 1; }; \
+	  echo "bad reset netlist caught (exit $$status)"
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+check_targets = python3 scripts/check_targets.py --start $(START_FACTS) --final $(LAYOUT_FACTS) \
+                  --report $(SIGNOFF_REPORT) --outline $(1)
+
+.PHONY: targets targets-bad outline-freeze
+targets: $(START_FACTS) $(LAYOUT_FACTS)
+	@$(call check_targets,$(OUTLINE))
+
+# The bad outline is the frozen one made eight rows (2.16 um) taller.
+targets-bad: $(START_FACTS) $(LAYOUT_FACTS)
+	@awk '$$1 == "die_height_um" { printf "die_height_um  %.3f\n", $$2 + 2.16; next } { print }' \
+	  $(OUTLINE) > $(SCRIPTS_DIR)/outline_bad.txt
+	@$(call check_targets,$(SCRIPTS_DIR)/outline_bad.txt) > $(SCRIPTS_DIR)/targets_bad.log 2>&1; status=$$?; \
+	  grep -E '^echo_slice_targets|TARGETS' $(SCRIPTS_DIR)/targets_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the target check passed a grown outline"; exit 1; fi; \
+	  grep -q '^echo_slice_targets outline ' $(SCRIPTS_DIR)/targets_bad.log || { echo "outline not caught"; exit 1; }; \
+	  echo "grown outline caught (exit $$status)"
+
+# Writes the outline of LAYOUT_DEF as the frozen one.
+outline-freeze: $(LAYOUT_FACTS)
+	python3 scripts/check_targets.py --final $(LAYOUT_FACTS) --outline $(OUTLINE) --freeze
