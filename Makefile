@@ -6,7 +6,7 @@
 
 include flow/flow.mk
 include tb/bench.mk
--include scripts/scripts.mk
+include scripts/scripts.mk
 
 SIGNOFF_JOBS ?= 4
 
