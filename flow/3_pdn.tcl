@@ -37,8 +37,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries signals only, so M6 reaches M9 by stacked vias. The default via
 # arrays above M6 are denser than the rule deck allows, so the cut pitch
-# spreads them.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.12 0.12}
+# spreads them. The wide V6 cuts need 0.34 um across, and two columns keep
+# the M7 landing of each stack within its largest width of 0.64 um.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.12} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # ------------------------------------------------------------------------------

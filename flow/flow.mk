@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk    synthesis and layout through detailed placement
+# flow.mk    synthesis, layout, views and sign-off of echo_slice
 # ==============================================================================
 # Every stage keeps a file of the hashes of its inputs beside its result. That
 # file is rewritten only when a hash changes, so a stage is redone when the
@@ -41,6 +41,10 @@ MACRO_LIBS      := $(LIB_DIR)/fakeram_256x128.lib \
                    $(LIB_DIR)/fakeram7_256x32.lib
 LIB_FILES       := $(call vt_libs,LVT,SS) $(call vt_libs,SLVT,SS) $(MACRO_LIBS)
 
+# The fast and typical corners, for repair after the tree and for the views.
+LIB_FILES_FAST    := $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF) $(MACRO_LIBS)
+LIB_FILES_TYPICAL := $(call vt_libs,LVT,TT) $(call vt_libs,SLVT,TT) $(MACRO_LIBS)
+
 # Small cells crowd the pins, flops without a scan twin or with an
 # asynchronous control cannot be swapped, and latches are not wanted.
 DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC*
@@ -54,7 +58,7 @@ FLOW_DIR        := build/flow
 NETLIST         := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 export DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES SDC_FUNC SDC_SHIFT THREADS
-export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES
+export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES LIB_FILES_FAST LIB_FILES_TYPICAL
 export DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_DIR FLOW_DIR NETLIST
 
 # ------------------------------------------------------------------------------
@@ -119,6 +123,33 @@ scan_stitch:  $(FLOW_DIR)/6_scan_stitch.odb
 place:        $(FLOW_DIR)/7_detail_place.odb
 
 # ------------------------------------------------------------------------------
+# Layout stages from the clock tree on
+# ------------------------------------------------------------------------------
+# These open the slow and the fast corner together.
+LATE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
+
+define late_stage
+$(FLOW_DIR)/$(1).sha: $(2) flow/$(1).tcl $(LATE_COMMON) FORCE
+	$$(call input_hashes,$(PNR) $(DESIGN_TOP) $(LIB_FILES) $(LIB_FILES_FAST) $(DONT_USE_CELLS))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
+	@mkdir -p $(FLOW_DIR)
+	$$(PNR_RUN) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
+	@grep -h '^\[stage\]' $(FLOW_DIR)/$(1).log || true
+endef
+
+$(eval $(call late_stage,8_cts,$(FLOW_DIR)/7_detail_place.odb))
+$(eval $(call late_stage,9_global_route,$(FLOW_DIR)/8_cts.odb))
+$(eval $(call late_stage,10_detail_route,$(FLOW_DIR)/9_global_route.odb))
+$(eval $(call late_stage,11_finish,$(FLOW_DIR)/10_detail_route.odb))
+
+.PHONY: cts global_route route finish
+cts:          $(FLOW_DIR)/8_cts.odb
+global_route: $(FLOW_DIR)/9_global_route.odb
+route:        $(FLOW_DIR)/10_detail_route.odb
+finish:       $(FLOW_DIR)/11_finish.odb
+
+# ------------------------------------------------------------------------------
 # Scratch sessions
 # ------------------------------------------------------------------------------
 # make run-script SCRIPT=file.tcl runs a script of one's own with the flow's
@@ -147,6 +178,90 @@ $(PLACED_PNG): $(PLACED_DEF) flow/picture.tcl scripts/png_palette.py
 
 .PHONY: picture
 picture: $(PLACED_PNG)
+
+# ------------------------------------------------------------------------------
+# Final layout
+# ------------------------------------------------------------------------------
+FINAL_ODB     := $(FLOW_DIR)/11_finish.odb
+FINAL_DEF     := $(FLOW_DIR)/$(DESIGN_TOP).final.def
+FINAL_NETLIST := $(FLOW_DIR)/$(DESIGN_TOP).final.v
+FINAL_SPEF    := $(FLOW_DIR)/$(DESIGN_TOP).final.spef
+FINAL_GDS     := $(FLOW_DIR)/$(DESIGN_TOP).gds
+ROUTED_PNG    := doc/layout.png
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
+	@test -f $@ || { echo "$@ is missing"; exit 1; }
+
+# The SRAMs ship no layout, so they stay empty cells, which sign-off takes as
+# black boxes drawn by their LEF pins.
+KLAYOUT      ?= klayout
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+EMPTY_CELLS  := fakeram.*
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def=$(FINAL_DEF) -rd gds=$@ -rd top=$(DESIGN_TOP) \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd empty="$(EMPTY_CELLS)" > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -h '^def_to_gds.py' $(FLOW_DIR)/gds.log
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+$(ROUTED_PNG): $(FINAL_DEF) flow/picture.tcl scripts/png_palette.py
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/layout.png \
+	  $(VIEWER_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+	python3 scripts/png_palette.py $(FLOW_DIR)/layout.png $@
+
+.PHONY: picture-routed
+picture-routed: $(ROUTED_PNG)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Liberty at each corner in a session of its own, from constraints without the
+# port drivers, and the abstract, the netlist, the SPEF and both modes' SDC.
+# The kit has one set of RC rules, so one SPEF serves every corner.
+VIEWS_DIR    := $(FLOW_DIR)/views
+VIEW_SDC_DIR := $(VIEWS_DIR)/constraints
+view_libs_SS := $(LIB_FILES)
+view_libs_TT := $(LIB_FILES_TYPICAL)
+view_libs_FF := $(LIB_FILES_FAST)
+VIEW_FILES   := $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).spef \
+                $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc $(VIEWS_DIR)/$(DESIGN_TOP).shift.sdc
+
+$(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) flow/timing_view.tcl \
+                                  $(patsubst constraints/%,$(VIEW_SDC_DIR)/%,$(SDC_FILES))
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(view_libs_$*)" VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(SDC_FUNC)) \
+	  VIEW_SPEF=$(FINAL_SPEF) VIEW_LIB=$@ \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$*.log flow/timing_view.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_ODB) flow/abstract_view.tcl
+	@mkdir -p $(@D)
+	VIEW_LEF=$@ $(PNR_RUN) -log $(VIEWS_DIR)/abstract.log flow/abstract_view.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: $(FINAL_ODB) $(FINAL_SPEF) flow/mode_view.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	VIEW_MODE_SDC=constraints/$(DESIGN_TOP).$*.sdc VIEW_SPEF=$(FINAL_SPEF) VIEW_SDC=$@ \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$*_sdc.log flow/mode_view.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/$*_sdc.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_FILES)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check
@@ -183,3 +298,18 @@ $(PLACED_NETLIST): $(FLOW_DIR)/7_detail_place.odb
 
 equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(EQUIV_RUN) $(PLACED_NETLIST) $(FLOW_DIR)/equiv
+
+# ------------------------------------------------------------------------------
+# Complete sign-off
+# ------------------------------------------------------------------------------
+# Results in build/signoff/$(DESIGN_TOP)/. A whole run takes about 50 minutes
+# with four jobs, and nothing heavy should run beside it.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff-run feed-points
+signoff-run: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# The supply feed points of the configuration, from the straps of the final DEF.
+feed-points: $(FINAL_DEF)
+	@python3 scripts/feed_points.py $(FINAL_DEF)

@@ -1,3 +1,9 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 r01,synthesis,,,,,,11128,"LANES 8; 40,266 cells; area with macros; estimate met 941 ps"
 r02,detail_place,0.0110,0.0,-0.0076,0,,12227,"LANES 8; ideal clocks; hold before the tree; overflow from a trial global route; not routed"
+r03,cts,0.0062,0.0,0.0095,,,13005,"SS and FF; estimated wires; hold at FF; port buffers; 7,220 hold buffers"
+r03,global_route,0.0300,0.0,0.0100,0,,13142,"estimated on global routes; layer adjustment 0.15"
+r03,detail_route,0.0517,0.0,0.0075,0,0,13142,"extracted wires; drc is the router's count"
+r03,finish,0.0517,0.0,0.0075,0,0,13142,"fill; drc from the router's check of the whole die"
+r03,signoff,0.0955,0.0,0.0088,0,2106,13258,"whole run before the fixes; drc is the deck's markers beyond stock rules; FAIL"
+r03,signoff,0.1027,0.0,0.0065,0,0,13142,"affected checks after the fixes; deck on 57 of 285 windows; record open"

@@ -1,0 +1,62 @@
+# ==============================================================================
+# 11_finish.tcl    fill, final checks and the final views of the layout
+# ==============================================================================
+
+source flow/corners.tcl
+open_corners 10_detail_route
+
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+set final $::env(FLOW_DIR)/$::env(DESIGN_TOP).final
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# Every row is filled, so that the wells run on from tap to tap. Decap cells
+# are left out, since they are placed after routing and carry first metal.
+filler_placement $fill_cells
+global_connect
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+check_placement -verbose
+check_macros
+check_supply_pins
+check_supply_grid
+check_late_constraints
+check_scan_enable_tree
+check_clock_ports
+
+drt::check_drc -output_file $reports/11_drc.rpt
+set markers 0
+if {[file exists $reports/11_drc.rpt]} {
+  set stream [open $reports/11_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+}
+puts "\[stage\] design rule check: $markers markers"
+if {$markers > 0} { utl::error FLW 110 "$markers design rule markers, listed in $reports/11_drc.rpt" }
+
+set antennas [check_antennas -report_file $reports/11_antenna.rpt]
+puts "\[stage\] antenna check: $antennas violations"
+if {$antennas > 0} { utl::error FLW 111 "$antennas antenna violations, listed in $reports/11_antenna.rpt" }
+
+# ------------------------------------------------------------------------------
+# Final database, DEF and netlist
+# ------------------------------------------------------------------------------
+# Extraction drops the router's patches, so these are written first.
+save_stage 11_finish
+write_def $final.def
+write_verilog -remove_cells [concat $fill_cells $tap_master] $final.v
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+# The timer sees the extracted wires only once the SPEF is read back.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final.spef
+read_spef $final.spef
+report_wire_length -summary -detailed_route > $reports/11_wire_length.rpt
+report_power -corner slow                   > $reports/11_power.rpt
+report_corners 11_finish
