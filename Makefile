@@ -24,6 +24,21 @@ signoff-lock:
 	signoff lock
 
 # ------------------------------------------------------------------------------
+# Complete sign-off
+# ------------------------------------------------------------------------------
+# Builds every stage to GDS and the hand-off views, then runs the sign-off
+# command and the project's own scripts. Every part runs; any failure fails.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for step in scan-shift reset-sim targets; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The order puts the quick checks first. Every step runs, even after a failure,

@@ -8,7 +8,27 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/echo_slice.v"
-def   = "build/flow/echo_slice.placed.def"
+def   = "build/flow/echo_slice.final.def"
+gds   = "build/flow/echo_slice.gds"
+
+# supply feed points for the drop analysis
+[power]
+# The chip grid has a bump of each supply every 50 um in both directions, and
+# each bump feeds the nearest M9 strap of its supply. The block's grid is
+# designed for at most 1% of drop, against the limit of 2%. The points below
+# are written by scripts/feed_points.py from the final DEF.
+sources.VDD = [
+  ["M9", 19.760, 25.000], ["M9", 79.760, 25.000], ["M9", 127.760, 25.000],
+  ["M9", 175.760, 25.000], ["M9", 19.760, 75.000], ["M9", 79.760, 75.000],
+  ["M9", 127.760, 75.000], ["M9", 175.760, 75.000], ["M9", 19.760, 125.000],
+  ["M9", 79.760, 125.000], ["M9", 127.760, 125.000], ["M9", 175.760, 125.000],
+]
+sources.VSS = [
+  ["M9", 29.160, 25.000], ["M9", 77.160, 25.000], ["M9", 125.160, 25.000],
+  ["M9", 173.160, 25.000], ["M9", 29.160, 75.000], ["M9", 77.160, 75.000],
+  ["M9", 125.160, 75.000], ["M9", 173.160, 75.000], ["M9", 29.160, 125.000],
+  ["M9", 77.160, 125.000], ["M9", 125.160, 125.000], ["M9", 173.160, 125.000],
+]
 
 # modes
 [[mode]]
@@ -35,6 +55,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched in the layout; functional mode holds scan_en at 0"
+
+# unread inputs
+[[allow]]
+what   = "unread_input"
+names  = [
+          "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]",
+          "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]",
+          "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]",
+          "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]",
+]
+reason = "no register of the port has a field above bit 7, so the write data bits 31 to 8 are read by nothing (echo_slice interface, section 8.2)"
 
 # clock-domain crossings
 [[crossing]]
