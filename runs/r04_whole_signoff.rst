@@ -60,3 +60,12 @@ point on VDD lies at scatterer table 0 (13.1 mV) and on VSS at replica 0
 The SRAM timing views are typical only, so paths that touch them are
 estimates, and the macros' power is the specification's per-macro figure.
 The kit's DRC deck ran on 57 of the die's 285 windows.
+
+4 Run r05
+=========
+
+With the row removed and ``runs/signoff.csv`` committed, the whole run was
+made again on the same layout, without ``--record``. It ended in SIGNOFF PASS,
+with 29 checks passed and five not applicable, and the same figures as above.
+The project's scan shift, four-state reset and targets scripts passed on the
+same layout.

@@ -8,3 +8,4 @@ r03,finish,0.0517,0.0,0.0075,0,0,13142,"fill; drc from the router's check of the
 r03,signoff,0.0955,0.0,0.0088,0,2106,13258,"whole run before the fixes; drc is the deck's markers beyond stock rules; FAIL"
 r03,signoff,0.1027,0.0,0.0065,0,0,13142,"affected checks after the fixes; deck on 57 of 285 windows; record open"
 r04,signoff,0.1027,0.0,0.0065,0,0,13142,"whole run with --record on the mended layout; 28 passed; record failed on a stale pending row"
+r05,signoff,0.1027,0.0,0.0065,0,0,13142,"whole run on the same layout with runs/signoff.csv committed; SIGNOFF PASS, 29 passed"

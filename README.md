@@ -13,14 +13,14 @@ strobe. The chip chains eight slices.
 
 ## Status
 
-The block is taken from RTL to GDS by the committed flow, and the complete
-sign-off has been run on it. It is **not signed off yet**. In the last whole run
-(r04) every check that judges the design passed (28 passed, 5 not
-applicable), but the verdict was SIGNOFF FAIL on the `record` check alone,
-because its pending row had nothing left under it once the run wrote
-`runs/signoff.csv`; the row is removed, and a whole run with both in place has
-not finished yet. The project's own aim of 1% static drop is also missed (see
-below). Every open item stands in `signoff/pending`.
+The block is taken from RTL to GDS by the committed flow, and the whole
+sign-off run r05 (`signoff run signoff/echo_slice.toml -j 4`, on the layout
+that `make gds views` builds at commit 1537d04) ended in **SIGNOFF PASS**: 29
+checks passed and 5 were not applicable. The project's own scripts (scan
+shift, four-state reset, targets) pass on the same layout. One aim of the
+project's own plan is still missed and stays listed in `signoff/pending`: the
+static drop meets the specification's 2% per rail but not the 1% that the grid
+is designed for (see below).
 
 The RTL is frozen at LANES = 8 (40,322 synthesized cells, 11,137 um2 with the
 macros) with a die of 185.544 x 144.720 um, recorded in `signoff/outline.txt`.
@@ -49,18 +49,19 @@ Open:
 
 ## Targets and results
 
-Each figure comes from the run named beside it, on commit 1537d04 (the layout and configuration of run r04) unless
-stated; the runs are described in `runs/`.
+Each figure comes from the run named beside it; the sign-off figures of r04
+and r05 are equal, on the layout of commit 1537d04. The runs are described in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, setup | 941 ps, slack at least 0 | WNS +102.7 ps, TNS 0 | r04 |
 | Hold at SS and FF | slack at least 0 | +20.3 ps (SS), +6.5 ps (FF) | r04 |
 | Cells | about 50,000 planned, at most 100,000 | 40,322 synthesized, 51,710 placed | r01, r03 |
-| Starting utilization | 48% | 47.5% | r03, targets |
-| Outline | rectangle about 1.3 : 1, fixed at freeze | 185.544 x 144.720 um (1.28 : 1) | r03, targets |
+| Starting utilization | 48% | 47.5% | r05, targets |
+| Outline | rectangle about 1.3 : 1, fixed at freeze | 185.544 x 144.720 um (1.28 : 1) | r05, targets |
 | Final utilization | | 51.7% | r04 |
-| SLVT share | at most 25% of cells | 9.2% | r03, targets |
+| SLVT share | at most 25% of cells | 11.1% | r05, targets |
 | Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | r04 |
 | Global route overflow | none on any layer | 0 | r03 |
 | Static IR drop | at most 2% per rail (grid aim 1%) | 1.87% VDD, 1.51% VSS | r04 |
