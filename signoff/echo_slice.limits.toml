@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the bar is twice that
+# the requirements estimate about 50,000 cells; the bar is twice that
 cells = 100000
 
 [limits]
@@ -98,3 +98,8 @@ max = 32
 [[goal]]
 figure = "bench_cascade_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: 185.544 x 144.720 um
+[[goal]]
+figure = "die_area_um2"
+max = 26852
