@@ -26,11 +26,12 @@ signoff-lock:
 # ------------------------------------------------------------------------------
 # Complete sign-off
 # ------------------------------------------------------------------------------
-# Builds every stage to GDS and the hand-off views, then runs the sign-off
-# command and the project's own scripts. Every part runs; any failure fails.
+# Builds every stage to GDS, the ECO stage among them, the hand-off views and
+# the layout picture, then runs the sign-off command and the project's own
+# scripts. Every part runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds views picture-routed
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for step in scan-shift reset-sim targets; do \
@@ -66,4 +67,5 @@ help:
 	@echo "                   flow through placement, floorplan check, equivalence, early sign-off"
 	@echo "make bench         the testbench runs in the simulator"
 	@echo "make place         synthesis and layout through detailed placement"
-	@echo "make signoff       the whole flow to GDS and the complete sign-off"
+	@echo "make signoff       the whole flow to GDS and the complete sign-off, recorded"
+	@echo "                   (RELEASE=1 adds the release bars)"

@@ -4,7 +4,7 @@
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-read_db $::env(FLOW_DIR)/11_finish.odb
+read_db $::env(VIEW_ODB)
 
 # Each layer that the block uses is closed over the whole die, so a parent
 # sees no gap that the block's own wires fill.

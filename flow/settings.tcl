@@ -71,6 +71,12 @@ set layer_adjustment     0.15
 # Detailed route
 # ------------------------------------------------------------------------------
 set route_iterations     64
+
+# ------------------------------------------------------------------------------
+# ECO on extracted wires
+# ------------------------------------------------------------------------------
+# Flat timing at the chip reads hold inside a block 4 to 6 ps worse than the
+# block alone, so the routed block keeps 5 ps of hold slack.
 set routed_hold_margin   5
 
 # ------------------------------------------------------------------------------

@@ -9,7 +9,7 @@
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 foreach lib $::env(VIEW_LIB_FILES) { read_liberty $lib }
-read_db $::env(FLOW_DIR)/11_finish.odb
+read_db $::env(VIEW_ODB)
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

@@ -1,9 +1,9 @@
 # ==============================================================================
-# 11_finish.tcl    fill, final checks and the final views of the layout
+# 12_finish.tcl    fill, final checks and the final views of the layout
 # ==============================================================================
 
 source flow/corners.tcl
-open_corners 10_detail_route
+open_corners 11_eco
 
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
@@ -28,25 +28,25 @@ check_late_constraints
 check_scan_enable_tree
 check_clock_ports
 
-drt::check_drc -output_file $reports/11_drc.rpt
+drt::check_drc -output_file $reports/12_drc.rpt
 set markers 0
-if {[file exists $reports/11_drc.rpt]} {
-  set stream [open $reports/11_drc.rpt]
+if {[file exists $reports/12_drc.rpt]} {
+  set stream [open $reports/12_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $stream]]
   close $stream
 }
 puts "\[stage\] design rule check: $markers markers"
-if {$markers > 0} { utl::error FLW 110 "$markers design rule markers, listed in $reports/11_drc.rpt" }
+if {$markers > 0} { utl::error FLW 110 "$markers design rule markers, listed in $reports/12_drc.rpt" }
 
-set antennas [check_antennas -report_file $reports/11_antenna.rpt]
+set antennas [check_antennas -report_file $reports/12_antenna.rpt]
 puts "\[stage\] antenna check: $antennas violations"
-if {$antennas > 0} { utl::error FLW 111 "$antennas antenna violations, listed in $reports/11_antenna.rpt" }
+if {$antennas > 0} { utl::error FLW 111 "$antennas antenna violations, listed in $reports/12_antenna.rpt" }
 
 # ------------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ------------------------------------------------------------------------------
 # Extraction drops the router's patches, so these are written first.
-save_stage 11_finish
+save_stage 12_finish
 write_def $final.def
 write_verilog -remove_cells [concat $fill_cells $tap_master] $final.v
 
@@ -57,6 +57,6 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $final.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final.spef
 read_spef $final.spef
-report_wire_length -summary -detailed_route > $reports/11_wire_length.rpt
-report_power -corner slow                   > $reports/11_power.rpt
-report_corners 11_finish
+report_wire_length -summary -detailed_route > $reports/12_wire_length.rpt
+report_power -corner slow                   > $reports/12_power.rpt
+report_corners 12_finish
