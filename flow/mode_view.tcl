@@ -5,7 +5,7 @@
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 foreach lib $::env(LIB_FILES_TYPICAL) { read_liberty $lib }
-read_db $::env(FLOW_DIR)/12_finish.odb
+read_db $::env(VIEW_ODB)
 
 # The port budgets are written against the register that this tree puts
 # nearest the mean arrival.

@@ -122,3 +122,39 @@ targets-bad: $(START_FACTS) $(LAYOUT_FACTS)
 # Writes the outline of LAYOUT_DEF as the frozen one.
 outline-freeze: $(LAYOUT_FACTS)
 	python3 scripts/check_targets.py --final $(LAYOUT_FACTS) --outline $(OUTLINE) --freeze
+
+# ------------------------------------------------------------------------------
+# Port budgets from the timing views
+# ------------------------------------------------------------------------------
+# The committed views by default. LIBERTY_DIR=build/flow/views reads the views
+# as just built.
+LIBERTY_DIR     ?= handoff
+LIBERTY_BAD_DIR ?= $(SCRIPTS_DIR)/liberty_bad
+liberty_budget   = python3 scripts/liberty_budget.py --slow $(1)/$(DESIGN_TOP)_SS.lib --fast $(1)/$(DESIGN_TOP)_FF.lib \
+                     --limits $(2) --config $(SIGNOFF_CONFIG) --design design.json
+
+.PHONY: liberty-budget liberty-budget-bad
+liberty-budget:
+	@$(call liberty_budget,$(LIBERTY_DIR),signoff/$(DESIGN_TOP).limits.toml)
+
+# The bad slow view has the setup arc of chirp_strobe moved to the falling
+# edge, and the bad limits give the cascade output a budget of 900 ps. Each
+# run must fail and name its interface.
+liberty-budget-bad:
+	@mkdir -p $(LIBERTY_BAD_DIR)
+	@sed '/pin("chirp_strobe")/,/^    }/ s/setup_rising/setup_falling/' $(LIBERTY_DIR)/$(DESIGN_TOP)_SS.lib \
+	  > $(LIBERTY_BAD_DIR)/$(DESIGN_TOP)_SS.lib
+	@cp $(LIBERTY_DIR)/$(DESIGN_TOP)_FF.lib $(LIBERTY_BAD_DIR)/$(DESIGN_TOP)_FF.lib
+	@sed '/name = "casc_out_\*"/,/output_ns/ s/0\.330/0.900/' signoff/$(DESIGN_TOP).limits.toml \
+	  > $(LIBERTY_BAD_DIR)/limits.toml
+	@$(call liberty_budget,$(LIBERTY_BAD_DIR),signoff/$(DESIGN_TOP).limits.toml) \
+	  > $(LIBERTY_BAD_DIR)/arc.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|LIBERTY BUDGET' $(LIBERTY_BAD_DIR)/arc.log; \
+	  if [ $$status -eq 0 ]; then echo "the budget check passed a view without a setup arc"; exit 1; fi; \
+	  grep -q '^FAIL chirp strobe: figures missing for chirp_strobe' $(LIBERTY_BAD_DIR)/arc.log || { echo "missing arc not caught"; exit 1; }
+	@$(call liberty_budget,$(LIBERTY_DIR),$(LIBERTY_BAD_DIR)/limits.toml) \
+	  > $(LIBERTY_BAD_DIR)/budget.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|LIBERTY BUDGET' $(LIBERTY_BAD_DIR)/budget.log; \
+	  if [ $$status -eq 0 ]; then echo "the budget check passed a missed budget"; exit 1; fi; \
+	  grep -q '^FAIL cascade output: .* budget of 900 ps' $(LIBERTY_BAD_DIR)/budget.log || { echo "missed budget not caught"; exit 1; }; \
+	  echo "bad views and budget caught"

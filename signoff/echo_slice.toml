@@ -89,3 +89,22 @@ top = "echo_chain_tb"
 files = ["model/echo_model.sv", "tb/echo_chain_tb.sv"]
 inc = ["model"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# hand-off views
+# The committed copies come from make handoff, and make views rebuilds the
+# others from the final layout.
+[[rebuilt]]
+committed = "handoff/echo_slice.lef"
+built     = "build/flow/views/echo_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/echo_slice_SS.lib"
+built     = "build/flow/views/echo_slice_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/echo_slice_TT.lib"
+built     = "build/flow/views/echo_slice_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/echo_slice_FF.lib"
+built     = "build/flow/views/echo_slice_FF.lib"
