@@ -298,6 +298,7 @@ package echo_model_pkg;
     longint   last_sort_cycles;
     bit       sort_cycles_known;
     longint   busy_release;
+    longint   set_first_waits;
     int       sorted_records;
     bit       sorted_idle;
     longint   both_taken_from;
@@ -324,6 +325,7 @@ package echo_model_pkg;
     longint strobes_switched;
     longint strobes_not_ready;
     longint saturated_values;
+    longint tables_at_sort_end;
 
     function new(int lanes_in, string name_in = "slice");
       lanes = lanes_in;
@@ -343,6 +345,7 @@ package echo_model_pkg;
       strobes_switched = 0;
       strobes_not_ready = 0;
       saturated_values = 0;
+      tables_at_sort_end = 0;
       clear_core();
     endfunction
 
@@ -386,6 +389,7 @@ package echo_model_pkg;
       last_sort_cycles = 0;
       sort_cycles_known = 0;
       busy_release = -1;
+      set_first_waits = -1;
       sorted_records = 0;
       sorted_idle = 0;
       both_taken_from = -1;
@@ -652,6 +656,7 @@ package echo_model_pkg;
           sort_cycles_known = 0;
         end
         busy_release = now;
+        set_first_waits = (job.ready_early == job.ready_late) ? now : -1;
         buffer_change = now;
         sorted_records = job.records.size();
         sorted_idle = job.started_idle;
@@ -677,13 +682,23 @@ package echo_model_pkg;
     function void complete_table();
       sort_job job;
       longint  accepted;
+      bit      idle;
       accepted = open_count;
+
+      // The sorter counts as busy up to the end of the cycle in which a
+      // strobe first finds the previous set waiting, so a table that ends in
+      // that cycle is not timed. A sort of unknown length is taken to have
+      // ended before its bound.
+      idle = jobs.size() == 0 && set_first_waits != now;
+      if (jobs.size() == 0 && set_first_waits == now)
+        tables_at_sort_end++;
+
       job = new();
       foreach (open_records[index])
         if (index < TABLE_DEPTH)
           job.records.push_back(open_records[index]);
       job.complete_cycle = now;
-      job.sort_cycles = (jobs.size() == 0) ? next_sort_cycles : -1;
+      job.sort_cycles = idle ? next_sort_cycles : -1;
       if (jobs.size() == 0) begin
         if (next_sort_cycles >= 0) begin
           job.ready_early = now + next_sort_cycles;
@@ -701,7 +716,7 @@ package echo_model_pkg;
         end
       end
       next_sort_cycles = -1;
-      job.started_idle = (jobs.size() == 0);
+      job.started_idle = idle;
       buffer_change = now;
       count_high(DROP, job.records.size());
       if (waiting != null || jobs.size() > 0) begin
@@ -958,6 +973,9 @@ package echo_model_pkg;
         fail($sformatf("a sort ended %0d cycles after its table", seen - jobs[0].complete_cycle));
       jobs[0].ready_late = now;
       finish_jobs();
+
+      // The read saw the sorter idle, so it went idle before this cycle.
+      set_first_waits = -1;
     endfunction
 
     // An abandoned write is settled by reading the counter that it moves.

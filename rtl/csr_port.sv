@@ -184,7 +184,8 @@ module csr_port
 
   // The held read data crosses on a path bounded by one core period, so it
   // must stand still whenever the port can sample it.
-  assert property (@(posedge cfg_clk) (acknowledge_late != acknowledge_seen) |-> $stable(read_hold));
+  assert property (@(posedge cfg_clk) disable iff (cfg_rst !== 1'b0)
+    (acknowledge_late != acknowledge_seen) |-> $stable(read_hold));
 
   // ==========================================================================
   // Register port
@@ -310,7 +311,8 @@ module csr_port
 
   // The held request crosses on a path bounded by one core period, so it must
   // stand still whenever the core can sample it.
-  assert property (@(posedge clk) (request_sync != request_seen) |-> $stable({held_write, held_address, held_data}));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    (request_sync != request_seen) |-> $stable({held_write, held_address, held_data}));
 
   // acknowledge toggle and held read data
   always_ff @(posedge clk) begin

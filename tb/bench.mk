@@ -59,6 +59,52 @@ bench: $(BENCH_DIR)/slice/bench $(BENCH_DIR)/chain/bench
 .PHONY: sine check-sine model-test bench
 
 # ------------------------------------------------------------------------------
+# Random start
+# ------------------------------------------------------------------------------
+# Every register starts at a random value instead of X. A seed can start a
+# reset synchronizer out of reset until the first edges of its clock, so the
+# bench turns the design's assertions on only after three edges of each clock.
+RANDOM_START_SEEDS ?= 1 2 3
+RANDOM_START_RUNS = test=registers test=core_reset test=random,seed=1
+
+bench-random-start: $(BENCH_DIR)/slice/bench
+	@fail=0; \
+	for start in $(RANDOM_START_SEEDS); do for run in $(RANDOM_START_RUNS); do \
+	  log=$(BENCH_DIR)/slice/random_start_$${start}_$$run.log; \
+	  $(BENCH_DIR)/slice/bench $$(echo +$$run | sed 's/,/ +/g') +period_ns=0.941 \
+	    +verilator+rand+reset+2 +verilator+seed+$$start > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$run, random start $$start: $${verdict:-no verdict} (exit $$status)"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || fail=1; \
+	done; done; \
+	exit $$fail
+
+.PHONY: bench-random-start
+
+# ------------------------------------------------------------------------------
+# Held register request
+# ------------------------------------------------------------------------------
+# The proof shows that a held request reloaded in every cfg_clk cycle would
+# reach the core unchanged, and the cover that the proof is not vacuous. Any
+# result but a pass, an undecided proof included, fails the target.
+SURVIVORS_DIR = $(BENCH_DIR)/survivors
+SURVIVORS_SBY = tests/survivors/held_request.sby
+
+survivors-formal:
+	@mkdir -p $(SURVIVORS_DIR)
+	@fail=0; \
+	for task in prove cover; do \
+	  sby -f $(SURVIVORS_SBY) -d $(SURVIVORS_DIR)/$$task $$task \
+	    > $(SURVIVORS_DIR)/$$task.log 2>&1; status=$$?; \
+	  result=$$(cut -d' ' -f1 $(SURVIVORS_DIR)/$$task/status 2>/dev/null); \
+	  echo "held_request $$task: $${result:-no result} (exit $$status)"; \
+	  [ "$$result" = PASS ] && [ $$status -eq 0 ] || fail=1; \
+	done; \
+	exit $$fail
+
+.PHONY: survivors-formal
+
+# ------------------------------------------------------------------------------
 # Testbench in the four-state simulator
 # ------------------------------------------------------------------------------
 # The same runs as above, in the team's simulator, from a file list of the RTL,
@@ -88,4 +134,21 @@ sim: $(SIM_DIR)/slice.f $(SIM_DIR)/chain.f
 	  echo "chain $$run: $${verdict:-no verdict} (exit $$status)"; \
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || fail=1; \
 	done; \
+	exit $$fail
+
+# The same runs in the simulator, through sim_random_start of tools/tools.mk.
+.PHONY: sim-random-start
+sim-random-start: $(SIM_DIR)/slice.f
+	@if [ -z '$(call sim_random_start,x,x,x)' ]; then \
+	  echo "sim_random_start is not defined in tools/tools.mk"; exit 1; \
+	fi
+	@fail=0; \
+	for start in $(RANDOM_START_SEEDS); do for run in $(RANDOM_START_RUNS); do \
+	  log=$(SIM_DIR)/random_start_$${start}_$$run.log; \
+	  $(call sim_random_start,$(SIM_DIR)/slice.f,echo_slice_tb,$$start) \
+	    $$(echo +$$run | sed 's/,/ +/g') +period_ns=0.941 > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$run, random start $$start: $${verdict:-no verdict} (exit $$status)"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || fail=1; \
+	done; done; \
 	exit $$fail

@@ -102,6 +102,19 @@ module echo_slice_tb;
     .scan_out       (scan_out)
   );
 
+  // A random start can leave a reset synchronizer out of reset until the first
+  // edges of its clock, where the pin reset has not yet acted. The design's
+  // assertions are off for the first three edges of each clock.
+  initial begin
+    $assertoff(0, dut);
+    fork
+      repeat (3) @(posedge clk);
+      repeat (3) @(posedge cfg_clk);
+    join
+    #0.01;
+    $asserton(0, dut);
+  end
+
   // ==========================================================================
   // Verdict
   // ==========================================================================
@@ -1243,6 +1256,28 @@ module echo_slice_tb;
     wait_sorted(sort_cycles);
     strobe();
     wait_cycles(100);
+
+    // A table that ends in the cycle in which a strobe would first find the
+    // full table's set waiting is not timed either, because the sorter still
+    // counts as busy in that cycle.
+    random_table(256, 2, records);
+    model.expect_sort_cycles(5 * 256 + 523);
+    send_table(records, 1, 0);
+    wait_stream_empty();
+    complete = last_accept_cycle;
+    wait_until(complete + 5 * 256 + 523 - 1);
+    random_table(1, 2, rest);
+    send_table(rest, 1, 0);
+    wait_stream_empty();
+    if (last_accept_cycle != complete + 5 * 256 + 523)
+      bench_error($sformatf("the late table ended %0d cycles after the full one, expected %0d",
+                            last_accept_cycle - complete, 5 * 256 + 523));
+    wait_sorted(sort_cycles);
+    strobe();
+    wait_cycles(100);
+    $display("tables ending as a set first waits: %0d", model.tables_at_sort_end);
+    if (model.tables_at_sort_end == 0)
+      bench_error("no table ended in the cycle in which a strobe first finds the set waiting");
 
     check_registers();
     for (int counter = 0; counter < COUNTERS; counter++)
