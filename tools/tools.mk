@@ -31,6 +31,10 @@ SIM_RUN        = $(SIM) sim
 # $(call sim_bench,FILELIST,TOP) compiles and runs a bench top in four states
 sim_bench      = $(SIM_RUN) -f $(1) +incdir+model --top $(2) --seed 1 --timescale 1ns/1ps
 
+# $(call sim_random_start,FILELIST,TOP,SEED) runs a bench top with every
+# register of the design started at a random value drawn from SEED
+sim_random_start = $(call sim_bench,$(1),$(2)) --two-state=random:$(3) --two-state-module echo_slice
+
 # $(call sim_gates,FILELIST,TOP) runs a netlist with its cell models, with
 # no delays, from a file list that may also hold plusargs
 SIM_THREADS    = 4
