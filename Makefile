@@ -44,7 +44,8 @@ signoff:
 # ------------------------------------------------------------------------------
 # The order puts the quick checks first. Every step runs, even after a failure,
 # and the last line counts them.
-CI_STEPS := check-sine model-test bench sim signoff-function place \
+CI_STEPS := check-sine model-test bench sim bench-random-start survivors-formal \
+            liberty-budget liberty-budget-bad signoff-function place \
             floorplan-check floorplan-check-bad equiv early
 
 .PHONY: ci
@@ -65,7 +66,11 @@ ci:
 help:
 	@echo "make ci            what CI runs: function sign-off with mutants, chain bench,"
 	@echo "                   flow through placement, floorplan check, equivalence, early sign-off"
-	@echo "make bench         the testbench runs in the simulator"
+	@echo "make bench         the testbench runs in Verilator (make sim: the same in the simulator)"
+	@echo "make bench-random-start, sim-random-start   runs from random register starts"
+	@echo "make survivors-formal   the proof behind the surviving control mutant"
+	@echo "make liberty-budget     port budgets read from the committed timing views"
+	@echo "make handoff       copies the built LEF and Liberty into handoff/"
 	@echo "make place         synthesis and layout through detailed placement"
 	@echo "make signoff       the whole flow to GDS and the complete sign-off, recorded"
 	@echo "                   (RELEASE=1 adds the release bars)"
