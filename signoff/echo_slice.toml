@@ -108,3 +108,35 @@ built     = "build/flow/views/echo_slice_TT.lib"
 [[rebuilt]]
 committed = "handoff/echo_slice_FF.lib"
 built     = "build/flow/views/echo_slice_FF.lib"
+
+# faults
+# Each undoes the fix of one high-severity finding of the design review
+# (section 2) and must be caught by the run that covers it there.
+[[fault]]
+patch   = "tests/faults/cascade_three_cycles.patch"
+# The chain bench runs only under make bench. One compile job keeps the
+# copy's build within its share of the cores.
+command = "make bench VERILATE_MAKE='make -s -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1'"
+says    = "chain seed=1: BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/counts_kept_after_reset.patch"
+fails = "bench:run/test=reset_mid_sort"
+
+[[fault]]
+patch = "tests/faults/reset_access_unanswered.patch"
+fails = "bench:run/test=core_reset"
+
+# The four-state reset simulation passes with this fault, so the run with a
+# core reset in mid-traffic is named.
+[[fault]]
+patch = "tests/faults/gate_shut_in_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/rotation_in_16_bits.patch"
+fails = "bench:run/test=taps"
+
+[[fault]]
+patch = "tests/faults/core_open_in_cfg_reset.patch"
+fails = "bench:run/test=cfg_reset,cfg_period_ns=10"

@@ -1736,6 +1736,9 @@ module echo_slice_tb;
     csr_write(ADDR_TABLE_CMD, 32'h1);
     for (int delay = 0; delay < 14; delay++) begin
       csr_check(ADDR_COUNTER_BASE + REPLACED);
+      // An odd number of commands before the write leaves the request toggle
+      // at 1 when the reset lands, the case of review finding D3.
+      if (delay % 2 == 1) csr_check(ADDR_COUNTER_BASE + REPLACED);
       fork
         begin
           logic [31:0] unused;
