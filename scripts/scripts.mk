@@ -49,6 +49,7 @@ $(START_FACTS): $(SCRIPTS_DIR)/start.sha
 	@grep -h '^\[facts\]' $(SCRIPTS_DIR)/start.log
 
 $(CELL_MODELS): $(GATE_NETLIST) scripts/cell_models.py scripts/gate_netlist.py
+	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --netlist $(GATE_NETLIST) --liberty $(CELL_LIBERTY) \
 	  --hand $(HAND_MODELS) --out $@
 
