@@ -167,21 +167,46 @@ cycles from its last record to the waiting set, 1,803 for 256 records.
 6 Floorplan
 ===========
 
-The die is a rectangle 1.3 wide for 1 high. Its area is the synthesized
-standard-cell area with scan flip-flops, plus taps and macros, divided by 0.48.
-At 50,000 cells and 5,270 um2 of macros that gives about 182 x 140 um. The
-outline is fixed at RTL freeze and never grows.
+The die is a rectangle 1.3 wide for 1 high. Its core area is the synthesized
+standard-cell area with every flip-flop counted as its scan twin, plus taps
+and macros, divided by the starting utilization of 0.48. The core edges lie on
+whole sites, and the core height is a multiple of 2.16 um (eight rows, 45 M4
+pitches), so that macros flush with the south or north core edge have their
+pins on tracks. The margin from die to core is also 2.16 um. The outline was
+fixed at RTL freeze and never grows; the locked limits hold its area as a
+goal. The table below derives it from the frozen netlist.
 
-========================= ========================================================== ======================
-Macro                     Place                                                      Orientation
-========================= ========================================================== ======================
-replica 0                 west edge, from the south edge up                          MY, pins face east
-replica 1                 east edge, from the south edge up                          R0, pins face west
-table 0, table 1          north edge, west of centre, one logic channel between      MY and R0, pins face
-                                                                                     the channel
-list, counts              north edge, east of centre, the sort channel between       MY and R0, pins face
-                                                                                     the channel
-========================= ========================================================== ======================
+=============================== ================ ====================================
+Quantity                        Value            Derivation
+=============================== ================ ====================================
+Standard cells, scan twins      6,708.5 um2      40,316 cells of the frozen netlist
+Taps                            151.6 um2        one every 25 um in each row, plus two
+Macros                          5,266.8 um2      two 256 x 128, three 256 x 64, one 256 x 32
+Core area wanted                25,264 um2       (6,708.5 + 151.6 + 5,266.8) / 0.48
+Core                            181.224 x 140.4  width 3,356 sites of 0.054 um; 65 x 2.16 um
+Die                             185.544 x 144.72 core plus 2.16 um each side, 26,851.9 um2
+=============================== ================ ====================================
+
+The macros are placed by the floorplan script from these rules, as the table
+below gives them. Coordinates are the lower-left corners in um.
+
+========================= ================ ====================== ================================================
+Macro                     Size (um)        Place                  Rule
+========================= ================ ====================== ================================================
+replica 0                 16.72 x 84.00    (2.160, 2.160), MY     west edge from the south edge up, pins face east
+replica 1                 16.72 x 84.00    (166.664, 2.160), R0   east edge from the south edge up, pins face west
+table 0, table 1          16.72 x 42.00    (35.244, 100.560) MY,  flush with the north core edge, a 20 um channel
+                                           (71.964, 100.560) R0   centred at 0.33 of the core width between them
+list, counts              16.72 x 42.00,   (96.860, 100.560) MY,  flush with the north core edge, a 20 um channel
+                          8.36 x 42.00     (133.580, 100.560) R0  centred at 0.67 of the core width between them
+========================= ================ ====================== ================================================
+
+Every macro has a 2 um halo, which keeps rows and cells out. A soft blockage
+4 um deep lies in front of each replica's pins, and one over each north
+channel, so that the placer leaves room for the wires into the macros. The
+replicas end 14.4 um below the north macros, which leaves that band and the
+centre of the core, 147.8 um wide between the replicas, for the lanes and the
+channel network.
 
 The west edge above replica 0 holds the sample and cascade input pins and their
 registers, and the east edge above replica 1 the cascade output pins and
