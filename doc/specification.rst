@@ -58,6 +58,80 @@ clocks run at 100 MHz. Timing is signed off at SS (0.63 V, 100 C) for setup and
 hold and at FF for hold, with 28 ps setup and 10 ps hold uncertainty and 5%
 derates. The SRAM models have a typical view only and get a 10% derate.
 
+2.1 Clock trees
+---------------
+
+The ``clk`` tree starts at its pin in the middle of the south edge
+(x = 91.2 um) and reaches 9,969 flip-flops, 122 clock gates and the six SRAMs.
+The farthest register lies about 230 um from the pin along the routing grid,
+and the tree has six to eight levels of buffers. The ``cfg_clk`` pin lies on
+the north edge (x = 150.4 um), right above the 67 flip-flops and 3 clock gates
+of the register port, which one root and five leaf buffers reach. Both trees
+are built from LVT buffers in one pass, with the settings in the table below.
+
+=========================== ============================ =====================================================
+Setting                     Value                        Reason
+=========================== ============================ =====================================================
+Root cell                   BUFx12f                      2.3 fF of input for the port's BUFx2 driver, and the
+                                                         drive of the trunk cells below it
+Tree cells                  BUFx4f, BUFx6f, BUFx8,       smaller buffers give slow edges on the long branches
+                            BUFx10, BUFx12f              of a 181 x 140 um core
+Leaf cluster                30 sinks within 20 um        30 clock pins of 0.46 fF and about 30 um of wire make
+                                                         about 20 fF, which BUFx6f to BUFx12f drive within the
+                                                         slew aim
+Slew aim at registers       30 ps at SS                  about 22 ps at TT, against the 60 ps limit, and
+                                                         less insertion delay, as below
+Skew limit                  25 ps                        the tree builder's own reserve for routing included
+Layers                      M4 to M7, estimated as M5    M5 has 19 ohm/um, against the platform's 51 for clock
+                                                         wires
+Non-default rule            double spacing, upper half   the kit's rule for the trunk; none on the leaf nets
+                            of the levels
+SRAM clock                  own BUFx12f at the clock     see below
+                            pin, two levels above the
+                            leaf, tapped net driven by
+                            BUFx12f at least
+=========================== ============================ =====================================================
+
+The flip-flops lie about 0.5 per um2 over the core outside the macros, so 30
+of them fill about 8 um square, and the 20 um diameter bounds the clusters
+where they are sparse. Clusters end smaller where the slew aim binds, which
+gives about 750 leaves for ``clk``. An aim of 35 ps gave 670 leaves and 47
+fewer tree buffers, but 17 ps more insertion delay and 8 ps more skew at SS,
+and 91 more hold buffers.
+
+The SRAMs are taken off the clock before the tree is built, because the tree
+builder would give them a tree of their own that arrives well before the
+registers. Each SRAM is then hung on the register tree with a buffer of its
+own at its clock pin, fed from the net two levels above the leaf of its
+nearest registers. The pin's 25 fF at the end of a wire of up to 80 um put
+the SRAMs 40 to 80 ps behind their registers before, which every SRAM input
+then made up in hold delay. The buffer that drives the tapped net takes the
+SRAMs' wires on top of its own branch, so it is given the SRAM buffer's size
+where it is smaller. Left as a BUFx4f, one such buffer put the registers below
+it 30 ps behind the rest at SS. Fed one level higher, the SRAMs came earlier
+and needed 100 fewer hold buffers, but their long wires on a trunk net delayed
+the port registers below it, which needed 135 more.
+
+The clock gates stay where placement puts them, near their enable logic and
+23 um on average from the middle of their registers. Moving each gate to the
+middle of its registers before the tree was tried. It cost 470 more hold
+buffers and 4 ps of setup at the tree, so it is not done.
+
+The table below gives the insertion delay of each tree on the routed layout,
+as sign-off reads it: the mean arrival at the flip-flops' clock pins, midway
+between early and late, with the earliest and the latest. Skew is the latest
+less the earliest.
+The SRAM clock pins arrive 9 to 26 ps ahead of the mean at SS.
+
+======== ====== ============== =================== =========
+Clock    Corner Mean (ps)      Earliest to latest  Skew (ps)
+======== ====== ============== =================== =========
+clk      SS     211.0          201.0 to 221.6      20.6
+clk      FF     126.1          117.2 to 135.2      17.9
+cfg_clk  SS     62.8           61.7 to 63.4        1.7
+cfg_clk  FF     36.0           35.2 to 37.0        1.8
+======== ====== ============== =================== =========
+
 3 Memories and slot plan
 ========================
 
@@ -307,11 +381,21 @@ added, and is then limited to 16 bits.
 
 All flip-flops are scan flip-flops. There are 16 chains: 15 in the ``clk``
 domain of balanced length and one in the ``cfg_clk`` domain, so no lockup
-latches are needed. Every clock gate is a wrapped ICG cell with its test enable
-on ``scan_en``. The half-rate datapath, the word registers, the tap registers,
-the sorter and the top-K queue are clock-gated. LVT is the main threshold, and
-SLVT may be used on critical paths up to 25% of the cells. The clock tree uses
-LVT buffers.
+latches are needed. The chains are stitched by location after global placement
+and re-ordered once the clock tree stands. Each chain keeps its flip-flops and
+ports and is walked leaf by leaf, so that about 88% of the links join two
+flip-flops on one leaf and need no hold delay. The stages of a synchronizer
+stay together and in order, so no chain ends on a first stage. Every clock
+gate is a wrapped ICG cell with its test enable on ``scan_en``. The half-rate
+datapath, the word registers, the tap registers, the sorter and the top-K
+queue are clock-gated. LVT is the main threshold, and SLVT may be used on
+critical paths up to 25% of the cells. The clock tree uses LVT buffers.
+
+Hold repair keeps 6 ps of slack beyond the 10 ps hold uncertainty, because
+flat timing at the chip top reads hold inside the block 4 to 6 ps worse than
+the block alone. It may use the kit's delay cells HB2xp67, HB3xp67 and
+HB4xp67, which the pattern for small cells bars elsewhere. They are no
+narrower than BUFx2 and give up to twice its delay per site.
 
 10 Sizing
 =========

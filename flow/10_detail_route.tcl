@@ -32,5 +32,5 @@ save_stage 10_detail_route
 report_wire_length -summary -detailed_route > $reports/10_wire_length.rpt
 
 # The stage's figures are read on extracted wires, as the ECO stage reads them.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted 10_detail_route
 report_corners 10_detail_route

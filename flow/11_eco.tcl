@@ -11,16 +11,8 @@ file mkdir $reports
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # ------------------------------------------------------------------------------
-# Extracted wires at both corners
+# Misses on extracted wires at both corners
 # ------------------------------------------------------------------------------
-# The kit has one set of RC rules, so the same SPEF stands in both corners.
-proc read_extracted {name} {
-  set spef $::env(FLOW_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
-}
-
 proc violations {} {
   set counts {}
   foreach corner {slow fast} {
@@ -81,7 +73,11 @@ if {$needed} {
   global_route -start_incremental
   if {$slews + $caps + $fanouts > 0} { repair_design }
   if {$setup_worst < 0}              { repair_timing -setup -setup_margin 0 }
-  if {$hold_worst < $routed_hold_margin} { repair_timing -hold -hold_margin $routed_hold_margin }
+  if {$hold_worst < $routed_hold_margin} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $routed_hold_margin
+    set_dont_use $hold_cells
+  }
   detailed_placement
 }
 

@@ -12,6 +12,7 @@ set_clock_wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 file mkdir $::env(FLOW_DIR)/reports
 
 # ------------------------------------------------------------------------------
@@ -39,7 +40,11 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
-clock_tree_synthesis -max_skew $clock_max_skew
+# The bounds on skew and slew are options that only some tree builders take,
+# so they come from the tool hooks.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr $clock_trunk_rule {*}[tree_bounds $clock_max_skew $clock_max_slew]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -73,11 +78,22 @@ proc leaf_nets {port} {
   return $leaves
 }
 
-# Each SRAM takes the leaf whose registers lie nearest its clock pin. A long
-# wire on the leaf itself would slow the edges at those registers, so the SRAM
-# gets a buffer of its own beside the leaf's buffer, fed from the same net.
+# Each SRAM takes the leaf whose registers lie nearest its clock pin, and gets a
+# buffer of its own at its clock pin. The pin's 25 fF at the end of a long wire
+# would otherwise put the SRAM 40 to 80 ps behind the registers. The buffer is
+# fed from the net above the leaf's parent, where a strong trunk buffer takes
+# the long wire without slowing the registers beside it.
+proc tree_parent {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      return [[[$pin getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
 set leaves [leaf_nets clk]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set taps {}
 dict for {name port_net} $sram_clocks {
   if {$port_net ne "clk"} { utl::error FLW 81 "SRAM $name was clocked from $port_net, not from clk" }
   set pin [[$block findInst $name] findITerm clk]
@@ -96,14 +112,238 @@ dict for {name port_net} $sram_clocks {
   }
   if {$best eq ""} { utl::error FLW 82 "no leaf of the clk tree for SRAM $name" }
 
-  $pin connect [[$best findITerm A] getNet]
-  lassign [$best getLocation] x y
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $name/clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  set tap [[$best findITerm A] getNet]
+  for {set level 1} {$level < $sram_clock_level} {incr level} { set tap [tree_parent $tap] }
+  lappend taps [$tap getName]
+  $pin connect $tap
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
     -buffer_name sram_clock_buffer -net_name sram_clock
-  puts [format {[stage] SRAM %s beside %s, %.1f um from its nearest register} $name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format {[stage] SRAM %s on %s, %d levels above %s, %.1f um from its nearest register} $name [$tap getName] \
+    $sram_clock_level [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# A tap's driver takes the SRAMs' long wires on top of its own branch. A small
+# one is given the SRAM buffer's size, or the registers below it fall 30 ps
+# behind the rest at SS.
+set strong [[ord::get_db] findMaster $sram_clock_buffer]
+foreach name [lsort -unique $taps] {
+  foreach pin [[$block findNet $name] getITerms] {
+    set driver [$pin getInst]
+    if {[$pin isOutputSignal] && [[$driver getMaster] getWidth] < [$strong getWidth]} {
+      puts "\[stage\] [$driver getName] on $name from [[$driver getMaster] getName] to $sram_clock_buffer"
+      $driver swapMaster $strong
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains along the leaves
+# ------------------------------------------------------------------------------
+# The chains were stitched by location before the tree stood, so most links
+# join flops on different leaves and need hold buffers for the skew between
+# them. Each chain keeps its flops, its ports and its band, and is re-ordered
+# leaf by leaf, leaves of one parent buffer in a row. It still runs up the west
+# half of its band and down the east half. The stages of a synchronizer stay
+# together and in order, so that no chain ends on a first stage.
+proc scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
+
+proc synchronizer {inst} {
+  if {[regexp {^(.*?\mu_sync[^.]*)\.} [$inst getName] -> group]} { return $group }
+  return ""
+}
+
+# The next scan input, or the scan output, that a net reaches through buffers
+# and inverters. The new links join QN to SI directly.
+proc scan_successor {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+    }
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[scan_flop $inst] && [[$pin getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} { utl::error FLW 83 "scan net [$net getName] reaches [llength $found] scan inputs or outputs" }
+  return [lindex $found 0]
+}
+
+# The pin that joins a scan output to its chain: the port, or the input of the
+# buffers that serve the port alone.
+proc scan_tail {bterm} {
+  set tail $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set driver ""
+    set sinks [llength [$net getBTerms]]
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin } else { incr sinks }
+    }
+    if {$sinks != 1 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set tail [[$driver getInst] findITerm A]
+    set net [$tail getNet]
+  }
+  return $tail
+}
+
+# Buffers and inverters left without loads once their scan input has moved.
+proc remove_unloaded {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc clock_parent {net} {
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    foreach input {A CLK} {
+      set term [$inst findITerm $input]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} { return [[$term getNet] getName] }
+    }
+  }
+  return ""
+}
+
+proc centre {flops} {
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+}
+
+# Place along the chain's way: up the west half, then down the east half.
+proc along {flops middle top} {
+  lassign [centre $flops] x y
+  expr {$x < $middle ? $y : 2.0 * $top - $y}
+}
+
+proc links_within_leaf {flops} {
+  set within 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    if {[[$from findITerm CLK] getNet] eq [[$to findITerm CLK] getNet]} { incr within }
+  }
+  return $within
+}
+
+set top [[$block getCoreArea] yMax]
+set links_before 0
+set links_after 0
+set links 0
+set lengths {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  lassign [scan_successor $head] kind next
+  while {$kind eq "flop"} {
+    if {$next in $flops} { utl::error FLW 84 "chain $index loops at [$next getName]" }
+    lappend flops $next
+    lassign [scan_successor [[$next findITerm QN] getNet]] kind next
+  }
+  if {[$next getName] ne "scan_out\[$index\]"} { utl::error FLW 85 "chain $index ends at [$next getName]" }
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set tail [scan_tail $next]
+
+  # units: a synchronizer's stages, or one flop
+  set units {}
+  set unit {}
+  set group ""
+  foreach flop $flops {
+    set key [synchronizer $flop]
+    if {$key ne "" && $key eq $group} {
+      lappend unit $flop
+      continue
+    }
+    if {[llength $unit]} { lappend units $unit }
+    set unit [list $flop]
+    set group $key
+  }
+  lappend units $unit
+
+  # units by leaf, leaves by parent
+  set xs [lsort -real [lmap flop $flops { [$flop getBBox] xCenter }]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set by_leaf {}
+  foreach unit $units {
+    dict lappend by_leaf [[[lindex $unit 0] findITerm CLK] getNet] $unit
+  }
+  set by_parent {}
+  dict for {leaf members} $by_leaf {
+    dict lappend by_parent [clock_parent $leaf] $leaf
+  }
+  set parents {}
+  dict for {parent leaves} $by_parent {
+    set members {}
+    foreach leaf $leaves { foreach unit [dict get $by_leaf $leaf] { lappend members {*}$unit } }
+    lappend parents [list $parent [along $members $middle $top]]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 $parents] {
+    set ranked {}
+    foreach leaf [dict get $by_parent [lindex $entry 0]] {
+      set members [concat {*}[dict get $by_leaf $leaf]]
+      lappend ranked [list $leaf [along $members $middle $top]]
+    }
+    foreach leaf_entry [lsort -real -index 1 $ranked] {
+      set ranked_units {}
+      foreach unit [dict get $by_leaf [lindex $leaf_entry 0]] {
+        lappend ranked_units [list $unit [along $unit $middle $top]]
+      }
+      foreach unit_entry [lsort -real -index 1 $ranked_units] { lappend order {*}[lindex $unit_entry 0] }
+    }
+  }
+  if {[lsort $order] ne [lsort $flops]} { utl::error FLW 86 "chain $index lost flops in the re-order" }
+  set last [lindex $order end]
+  foreach unit $units {
+    if {$last in $unit && ([lindex $unit end] ne $last || ([synchronizer $last] ne "" && [llength $unit] < 2))} {
+      utl::error FLW 87 "chain $index would end on the first stage of [synchronizer $last]"
+    }
+  }
+
+  # stitching
+  set old {}
+  foreach flop $order {
+    set pin [$flop findITerm SI]
+    lappend old [[$pin getNet] getName]
+    $pin disconnect
+  }
+  lappend old [[$tail getNet] getName]
+  $tail disconnect
+  set net $head
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $tail connect $net
+  foreach name [lsort -unique $old] { remove_unloaded $name }
+
+  incr links_before [links_within_leaf $flops]
+  incr links_after  [links_within_leaf $order]
+  incr links [expr {[llength $order] - 1}]
+  lappend lengths [llength $order]
+}
+puts "\[stage\] scan chains along the leaves, lengths $lengths"
+puts [format {[stage] scan links within a leaf %d of %d before, %d after} $links_before $links $links_after]
 
 # ------------------------------------------------------------------------------
 # Port budgets from the tree
@@ -113,12 +353,55 @@ read_constraints
 set_clock_wires
 
 # ------------------------------------------------------------------------------
+# Hold before repair, by class
+# ------------------------------------------------------------------------------
+# A scan link ends on SI, an SRAM input on a macro pin, and the rest are
+# functional ends. The worst paths of each class go to the report.
+proc report_hold_classes {name margin} {
+  set flops  [get_cells -filter "ref_name =~ SDFH*"]
+  set gates  [get_cells -filter "ref_name =~ ICG*"]
+  set macros [get_cells -filter "ref_name =~ fakeram*"]
+  dict set ends scan       [get_pins -of_objects $flops -filter "lib_pin_name == SI"]
+  dict set ends sram       [get_pins -of_objects $macros -filter "direction == input && lib_pin_name != clk"]
+  dict set ends functional [concat [get_pins -of_objects $flops -filter "lib_pin_name == D || lib_pin_name == SE"] \
+                                   [get_pins -of_objects $gates -filter "lib_pin_name == ENA || lib_pin_name == SE"]]
+
+  set file $::env(FLOW_DIR)/reports/${name}_hold_classes.rpt
+  set out [open $file w]
+  dict for {class pins} $ends {
+    set short 0
+    set missed 0
+    set worst ""
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack]} continue
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+      if {$slack < 0} { incr short }
+      if {$slack < $margin} { incr missed }
+    }
+    set line [format {[stage] hold before repair %-10s ends %6d  under 0 %5d  under %g ps %5d  worst %6.1f ps} \
+      $class [llength $pins] $short $margin $missed $worst]
+    puts $line
+    puts $out $line
+  }
+  close $out
+  dict for {class pins} $ends {
+    report_checks -path_delay min -to $pins -group_path_count 3 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap} -digits 1 >> $file
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Repair at both corners
 # ------------------------------------------------------------------------------
+# The hold cells are freed for hold repair alone and barred again after it.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+report_hold_classes 8_cts $hold_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -136,3 +419,25 @@ check_clock_ports
 report_cts -out_file $::env(FLOW_DIR)/reports/8_cts.rpt
 report_corners 8_cts
 save_stage 8_cts
+
+# ------------------------------------------------------------------------------
+# Clock figures
+# ------------------------------------------------------------------------------
+# Insertion is read at the register and SRAM clock pins without derates, at
+# each corner, and skew is the latest rising arrival less the earliest.
+unset_timing_derate
+foreach corner {slow fast} {
+  set file $::env(FLOW_DIR)/reports/8_cts_latency_$corner.rpt
+  report_clock_latency -scenes $corner -digits 1 > $file
+  set clock ""
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} continue
+    if {$clock ne "" && [regexp {^\s*([\d.]+)\s+([\d.]+) latency$} $line -> early late]} {
+      puts [format {[stage] 8_cts           %-4s clock %-8s insertion %6.1f to %6.1f ps  skew %5.1f ps} \
+        $corner $clock $early $late [expr {$late - $early}]]
+      set clock ""
+    }
+  }
+  close $stream
+}

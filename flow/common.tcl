@@ -4,6 +4,14 @@
 
 source flow/settings.tcl
 
+# ------------------------------------------------------------------------------
+# Tool hooks
+# ------------------------------------------------------------------------------
+# Options that only the team's router takes are added by a hook file that
+# tools/tools.mk names. Without it the stock commands run with their defaults.
+proc tree_bounds {skew slew} { return {} }
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
+
 proc read_libraries {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }

@@ -31,6 +31,15 @@ proc open_corners {name} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# The timer sees extracted wires only once their SPEF is read back. The kit has
+# one set of RC rules, so the same SPEF stands in both corners.
+proc read_extracted {name} {
+  set spef $::env(FLOW_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
 # Once an input delay has a reference pin, the router's timer lists an input
 # port that has no load as an unconstrained endpoint. Those names alone are left
 # out, and any other finding of check_setup stops the stage.

@@ -52,15 +52,33 @@ set place_density        0.60
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-set clock_estimate_layer M5
-set clock_max_skew       25
-set scan_enable_fanout   64
+set clock_estimate_layer   M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     30
+set clock_cluster_diameter 20
+set clock_max_skew         25
+set clock_max_slew         30
+set clock_trunk_rule       half
+set scan_enable_fanout     64
+
+# An SRAM's clock buffer is fed from the net this many levels above the leaf
+# net of its nearest registers.
+set sram_clock_buffer      BUFx12f_ASAP7_75t_L
+set sram_clock_level       2
 
 # ------------------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------------------
-set setup_margin         5
-set hold_margin          10
+# Flat timing at the chip top reads hold inside the block 4 to 6 ps worse than
+# the block alone, so repair keeps 6 ps in hand beyond the hold uncertainty.
+set setup_margin           5
+set hold_margin            6
+
+# The delay cells are barred with the other small cells, but only HB1 is
+# narrower than the BUFx2 that hold repair takes otherwise. The others give up
+# to twice its delay per site, so they are freed for hold repair alone.
+set hold_cells             {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
 # Global route
