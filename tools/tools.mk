@@ -14,7 +14,7 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 # Place and route
 # ------------------------------------------------------------------------------
 PNR            = laypnr
-PNR_RUN        = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+PNR_RUN        = LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Pictures and layout reads that need stock OpenROAD
