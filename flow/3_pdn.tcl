@@ -32,7 +32,10 @@ strap core M8 $m8_strap
 strap core M9 $m9_strap
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# Three cuts a rail are enough for the rail current. More would widen the M3
+# and M4 landings of every stack under the M5 straps and take their tracks.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries signals only, so M6 reaches M9 by stacked vias. The default via

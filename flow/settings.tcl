@@ -31,12 +31,18 @@ set tap_distance         25
 # ------------------------------------------------------------------------------
 set rail_width           0.018
 
-# Most of the static drop lies on the M1 and M2 rails between the M5 straps,
-# so these stand close together.
-set m5_strap             {width 0.120 spacing 0.072 pitch 2.16 offset 1.50}
+# The M5 straps stand close to keep the M1 and M2 rails between them short.
+set m5_strap             {width 0.216 spacing 0.072 pitch 2.16 offset 1.50}
 set m6_strap             {width 0.288 spacing 0.096 pitch 2.88 offset 1.50}
-set m8_strap             {width 1.600 spacing 1.000 pitch 12.0 offset 3.00}
-set m9_strap             {width 1.600 spacing 1.000 pitch 12.0 offset 3.00}
+
+# Most of the static drop lies on M8 and M9, at 0.4 ohm a square. The M9
+# straps are as wide (2 um) and as close (1 um) as the deck allows. The M8
+# pitch and offset put a VSS and VDD pair on each row of the chip's bumps
+# (y = 25 um and every 50 um above), so that a bump's current leaves its M9
+# strap along M8 at once. The offset must follow the bump rows. Denser M8
+# would block the stacks from M6 to M9 beside it.
+set m8_strap             {width 2.000 spacing 1.000 pitch 12.5 offset 8.84}
+set m9_strap             {width 2.000 spacing 1.000 pitch 6.0  offset 3.00}
 
 # ------------------------------------------------------------------------------
 # Scan

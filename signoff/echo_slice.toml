@@ -18,15 +18,15 @@ gds   = "build/flow/echo_slice.gds"
 # designed for at most 1% of drop, against the limit of 2%. The points below
 # are written by scripts/feed_points.py from the final DEF.
 sources.VDD = [
-  ["M9", 19.760, 25.000], ["M9", 79.760, 25.000], ["M9", 127.760, 25.000],
-  ["M9", 175.760, 25.000], ["M9", 19.760, 75.000], ["M9", 79.760, 75.000],
-  ["M9", 127.760, 75.000], ["M9", 175.760, 75.000], ["M9", 19.760, 125.000],
-  ["M9", 79.760, 125.000], ["M9", 127.760, 125.000], ["M9", 175.760, 125.000],
+  ["M9", 26.160, 25.000], ["M9", 74.160, 25.000], ["M9", 122.160, 25.000],
+  ["M9", 176.160, 25.000], ["M9", 26.160, 75.000], ["M9", 74.160, 75.000],
+  ["M9", 122.160, 75.000], ["M9", 176.160, 75.000], ["M9", 26.160, 125.000],
+  ["M9", 74.160, 125.000], ["M9", 122.160, 125.000], ["M9", 176.160, 125.000],
 ]
 sources.VSS = [
-  ["M9", 29.160, 25.000], ["M9", 77.160, 25.000], ["M9", 125.160, 25.000],
-  ["M9", 173.160, 25.000], ["M9", 29.160, 75.000], ["M9", 77.160, 75.000],
-  ["M9", 125.160, 75.000], ["M9", 173.160, 75.000], ["M9", 29.160, 125.000],
+  ["M9", 23.160, 25.000], ["M9", 77.160, 25.000], ["M9", 125.160, 25.000],
+  ["M9", 173.160, 25.000], ["M9", 23.160, 75.000], ["M9", 77.160, 75.000],
+  ["M9", 125.160, 75.000], ["M9", 173.160, 75.000], ["M9", 23.160, 125.000],
   ["M9", 77.160, 125.000], ["M9", 125.160, 125.000], ["M9", 173.160, 125.000],
 ]
 
