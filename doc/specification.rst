@@ -87,9 +87,9 @@ Layers                      M4 to M7, estimated as M5    M5 has 19 ohm/um, again
 Non-default rule            double spacing, upper half   the kit's rule for the trunk; none on the leaf nets
                             of the levels
 SRAM clock                  own BUFx12f at the clock     see below
-                            pin, two levels above the
-                            leaf, tapped net driven by
-                            BUFx12f at least
+                            pin, fed by a BUFx12f beside
+                            the driver of a net two
+                            levels above the leaf
 =========================== ============================ =====================================================
 
 The flip-flops lie about 0.5 per um2 over the core outside the macros, so 30
@@ -102,15 +102,18 @@ and 91 more hold buffers.
 The SRAMs are taken off the clock before the tree is built, because the tree
 builder would give them a tree of their own that arrives well before the
 registers. Each SRAM is then hung on the register tree with a buffer of its
-own at its clock pin, fed from the net two levels above the leaf of its
-nearest registers. The pin's 25 fF at the end of a wire of up to 80 um put
+own at its clock pin. The pin's 25 fF at the end of a wire of up to 80 um put
 the SRAMs 40 to 80 ps behind their registers before, which every SRAM input
-then made up in hold delay. The buffer that drives the tapped net takes the
-SRAMs' wires on top of its own branch, so it is given the SRAM buffer's size
-where it is smaller. Left as a BUFx4f, one such buffer put the registers below
-it 30 ps behind the rest at SS. Fed one level higher, the SRAMs came earlier
-and needed 100 fewer hold buffers, but their long wires on a trunk net delayed
-the port registers below it, which needed 135 more.
+then made up in hold delay. The SRAM takes the leaf of its nearest registers
+and the net two levels above it (the tap), and each SRAM has a tap of its own.
+A second BUFx12f beside the tap's driver, fed from the same net, drives the
+long wire to the pin buffer, so that the wire loads neither the tap nor the
+registers below it. With the wire on the tap itself, three SRAMs on one tap
+made the registers below it the latest of the tree, and the skew at SS was
+35.8 ps; with a tap for each SRAM it was 29.8 ps, and with the second buffer
+23.6 ps. Fed one level higher, the SRAMs came earlier and needed 100 fewer hold
+buffers, but their long wires on a trunk net delayed the port registers below
+it, which needed 135 more.
 
 The clock gates stay where placement puts them, near their enable logic and
 23 um on average from the middle of their registers. Moving each gate to the

@@ -80,9 +80,10 @@ proc leaf_nets {port} {
 
 # Each SRAM takes the leaf whose registers lie nearest its clock pin, and gets a
 # buffer of its own at its clock pin. The pin's 25 fF at the end of a long wire
-# would otherwise put the SRAM 40 to 80 ps behind the registers. The buffer is
-# fed from the net above the leaf's parent, where a strong trunk buffer takes
-# the long wire without slowing the registers beside it.
+# would otherwise put the SRAM 40 to 80 ps behind the registers. That buffer is
+# reached from a tap net two levels above the leaf through a second buffer
+# beside the tap's driver, so that the long wire loads neither the tap nor the
+# registers below it.
 proc tree_parent {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
@@ -98,43 +99,52 @@ dict for {name port_net} $sram_clocks {
   if {$port_net ne "clk"} { utl::error FLW 81 "SRAM $name was clocked from $port_net, not from clk" }
   set pin [[$block findInst $name] findITerm clk]
   set box [$pin getBBox]
-  set best ""
-  set best_distance 0
+
+  # Leaves by the distance of their nearest register. Each SRAM takes a tap net
+  # of its own.
+  set ranked {}
   dict for {leaf entry} $leaves {
     lassign $entry net driver
+    set nearest ""
     foreach other [$net getITerms] {
       set distance [expr {abs([[$other getBBox] xCenter] - [$box xCenter]) + abs([[$other getBBox] yCenter] - [$box yCenter])}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $driver
-        set best_distance $distance
-      }
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    lappend ranked [list $driver $nearest]
+  }
+  set best ""
+  foreach entry [lsort -integer -index 1 $ranked] {
+    lassign $entry driver best_distance
+    set tap [[$driver findITerm A] getNet]
+    for {set level 1} {$level < $sram_clock_level} {incr level} { set tap [tree_parent $tap] }
+    if {[$tap getName] ni $taps} {
+      set best $driver
+      break
     }
   }
   if {$best eq ""} { utl::error FLW 82 "no leaf of the clk tree for SRAM $name" }
 
-  set tap [[$best findITerm A] getNet]
-  for {set level 1} {$level < $sram_clock_level} {incr level} { set tap [tree_parent $tap] }
   lappend taps [$tap getName]
-  $pin connect $tap
+
+  set tap_driver ""
+  foreach other [$tap getITerms] {
+    if {[$other isOutputSignal]} { set tap_driver [$other getInst] }
+  }
+  if {$tap_driver eq ""} { utl::error FLW 88 "tap net [$tap getName] has no driver" }
+  lassign [$tap_driver getLocation] driver_x driver_y
+  $pin connect [[$tap_driver findITerm A] getNet]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
     -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
     -buffer_name sram_clock_buffer -net_name sram_clock
+  set pin_buffer [[$pin getNet] getITerms]
+  foreach other $pin_buffer {
+    if {[$other isOutputSignal]} { set pin_buffer [$other getInst] }
+  }
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name sram_clock_feed -net_name sram_clock_wire
   puts [format {[stage] SRAM %s on %s, %d levels above %s, %.1f um from its nearest register} $name [$tap getName] \
     $sram_clock_level [$best getName] [expr {$best_distance / double($dbu)}]]
-}
-
-# A tap's driver takes the SRAMs' long wires on top of its own branch. A small
-# one is given the SRAM buffer's size, or the registers below it fall 30 ps
-# behind the rest at SS.
-set strong [[ord::get_db] findMaster $sram_clock_buffer]
-foreach name [lsort -unique $taps] {
-  foreach pin [[$block findNet $name] getITerms] {
-    set driver [$pin getInst]
-    if {[$pin isOutputSignal] && [[$driver getMaster] getWidth] < [$strong getWidth]} {
-      puts "\[stage\] [$driver getName] on $name from [[$driver getMaster] getName] to $sram_clock_buffer"
-      $driver swapMaster $strong
-    }
-  }
 }
 
 # ------------------------------------------------------------------------------
