@@ -52,8 +52,9 @@ R7   medium   300 records with scat_last on the last become a second   A table e
               scat_last swallows the next chirp's table.               strobe discards an open table; empty by command.
 R8   medium   One 16 x 12 product is about 900 ps of LVT logic at SS   Every product takes two stages; latency          runs r02 (placed, +11 ps),
               against about 780 ps usable.                             recounted at 26 of 32 cycles.                    r04 (sign-off slack)
-R9   medium   A block that uses the whole 2% IR budget leaves nothing  Grid designed for 1% at the block, fed at the    run r04, ir at 50 um feed
-              for the chip's own drop from bumps to M9.                chip grid's pitch on M9.                         points: 1.87%, aim missed
+R9   medium   A block that uses the whole 2% IR budget leaves nothing  Grid designed for 1% at the block, fed at the    runs r06 and r09, drop at
+              for the chip's own drop from bumps to M9.                chip grid's pitch on M9.                         50 um feed points (r04
+                                                                                                                        missed the aim at 1.87%)
 D1   high     I = Q = 30,000 at 45 degrees: each rotation product is   I' and Q' are carried at 17 bits into a 17 x 6   run taps (45-degree full
               21,213 but their sum, 42,426, wraps to -23,110 in 16     amplitude multiplier; the rounded product is     scale) and the model's own
               bits, so a gain of one half gives -11,555, not 21,213.   limited to 16 bits.                              test;

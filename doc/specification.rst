@@ -295,12 +295,37 @@ the lane buses and the cascade meet. Macros keep a 2 um halo, and the channels
 in front of their pins get soft blockages. West and east pins use M4 and M6,
 north and south pins M5 and M7.
 
-Signal routing uses M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps
-over the whole core and the macros, and M8 and M9 straps above. The block's
-supply pins are its M9 straps. Static drop must stay within 2% per rail, with 4
+Signal routing uses M2 to M7. Static drop must stay within 2% per rail, with 4
 mW for each replica and 2 mW for each other macro. The chip's own drop adds to
 the block's, so the grid is designed for at most 1% at the block, measured with
-feed points on the M9 straps at the pitch of the chip grid.
+one feed point of each supply every 50 um in both directions, each on the
+nearest M9 strap of its supply, as the chip's bumps feed it. The block's supply
+pins are its M9 straps. The table below gives the grid.
+
+======= ================================= ==================================================
+Layer   Shape                             Reason
+======= ================================= ==================================================
+M1, M2  rails on every row, 0.018 um      the cells' own rails
+M5      0.216 um straps, pitch 2.16 um    short rails between straps; four cuts on each
+                                          M5 to M6 via
+M6      0.288 um straps, pitch 2.88 um    spreads the current across the core
+M8      2.0 um straps, pitch 12.5 um,     a VSS and VDD pair astride each row of the
+        offset 8.84 um                    chip's bumps (y = 25 um and every 50 um above),
+                                          so that a bump's current leaves its M9 strap at
+                                          once; denser straps would block the M6 to M9
+                                          stacks beside them
+M9      2.0 um straps, pitch 6.0 um       the widest strap and closest spacing that the
+                                          kit's rules allow, since M8 and M9 have 0.4 ohm
+                                          a square
+======= ================================= ==================================================
+
+The M2 to M5 stacks keep three cuts, which carry the rail current without
+widening the M3 and M4 landings under every M5 strap, and the M6 to M9 stacks
+and the M8 to M9 vias have the cut pitches that the kit's spacing rules need. With the
+earlier grid (M5 0.12 um, M8 and M9 1.6 um at 12 um), two thirds of the drop at
+the worst instance lay on M8, M9 and V8, and only 0.2 mV on the rails (run
+r06). The drop rests on the M8 offset: a chip that places the block with its
+bump rows elsewhere must move the M8 straps with them.
 
 7 Units
 =======
