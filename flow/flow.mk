@@ -336,9 +336,10 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 # with four jobs, and nothing heavy should run beside it.
 SIGNOFF_JOBS ?= 4
 
-# A run of make signoff records its figures in runs/signoff.csv; RELEASE=1
-# applies the release bars as well.
-SIGNOFF_FLAGS ?= --record $(if $(filter 1,$(RELEASE)),--release)
+# A run of make signoff records its figures in runs/signoff.csv. RELEASE=1
+# applies the release bars instead, and compares the figures with that record,
+# so a release run follows a recorded one.
+SIGNOFF_FLAGS ?= $(if $(filter 1,$(RELEASE)),--release,--record)
 
 .PHONY: signoff-run feed-points
 signoff-run: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
