@@ -12,3 +12,4 @@ r05,signoff,0.1027,0.0,0.0065,0,0,13142,"whole run on the same layout with runs/
 r06,signoff,,,,0,0,,"grid and drop only, grid of r05 (r06a) and new grid (r06b); drop 1.87% to 0.99% VDD, 1.51% to 0.98% VSS; DRC 0 on 57 of 285 windows"
 r07,signoff,0.0404,0.0,0.0070,0,0,12505,"tree by design, chains along the leaves; slack, clocks, electrical, power; hold buffers 8,581 to 2,398; skew 20.6 ps; 56.4 mW"
 r08,signoff,0.0463,0.0,0.0096,0,,,"grid of r06 with tree of r07 (r08a: skew 35.8 ps, drop 0.978%); a tap for each SRAM (r08b, 29.8 ps); SRAM wire on its own buffer (r08d, 23.6 ps); slack and clocks"
+r09,signoff,0.0463,0.0,0.0096,0,0,12569,"make signoff from a clean checkout of 5e56cee, --record; SIGNOFF PASS, 29 passed, lock N/A (no locked files beside the clone); drop 0.979%/0.947%; skew 23.6 ps; 46,637 cells; 56.2 mW"
