@@ -17,9 +17,10 @@ that pass through the chain from west to east. The ports and registers are
 specified in the document "echo_slice interface", and the plan in
 "echo_slice specification".
 
-Every figure below names the run it comes from. Run r05 is the last whole
-sign-off run, and its layout is the one from which the committed views were
-written. The figures will be refreshed from the release run.
+Every figure below names its source. Sign-off run r09 is the whole sign-off
+of the released layout, made from a clean checkout, and the committed views
+were written from the same layout. Figures read from the committed LEF and
+Liberty files are marked as views of the released layout.
 
 2 Views
 =======
@@ -56,7 +57,7 @@ names one of the tools or a path of the kit.
 
 The outline is 185.544 x 144.720 um, fixed at RTL freeze and recorded in
 ``signoff/outline.txt``. The table below counts the signal pins of the
-committed LEF by edge and layer (run r05 layout).
+committed LEF by edge and layer (views of the released layout).
 
 ====== ==== ==== ==== ==== ===== ======================================================
 Edge   M4   M5   M6   M7   Total Ports
@@ -73,9 +74,10 @@ total  317  113  230  69   729
 
 The abstract obstructs M1 to M9 over the whole outline, so the chip routes no
 signal across the block and reaches its pins only at the edges. The supply
-pins are the block's vertical M9 straps, 15 for each rail, 1.6 um wide at a
-pitch of 12 um and running from y = 2.151 to 142.569 um. VDD straps start at
-x = 6.96 um and VSS straps at x = 4.36 um.
+pins are the block's vertical M9 straps, 30 for each rail, 2.0 um wide at a
+pitch of 6 um and running from y = 2.151 to 142.569 um. VSS straps start at
+x = 4.16 um and VDD straps at x = 7.16 um, so the two rails alternate every
+3 um.
 
 4 Clocks and resets
 ===================
@@ -87,26 +89,28 @@ block in its own domain. ``cfg_rst_n`` must stay low for at least three
 ``cfg_clk`` cycles.
 
 The table below gives the clock arrival at the block's registers from the
-clock pin, as timed in sign-off run r05. Each register's arrival is taken
+clock pin, as timed in sign-off run r09. Each register's arrival is taken
 midway between its early and late arrival, and the skew is the spread of
 these arrivals. All times are in ps.
 
 ======== ====== ========== ======== ======= ======= =========
 Clock    Corner Registers  Earliest Mean    Latest  Skew
 ======== ====== ========== ======== ======= ======= =========
-clk      SS     9,969      217.2    231.6   244.8   27.6
-clk      FF     9,969      122.1    136.0   146.8   24.7
-cfg_clk  SS     67         72.5     73.2    73.6    1.1
-cfg_clk  FF     67         42.3     43.3    44.2    1.8
+clk      SS     9,969      200.1    211.9   223.7   23.6
+clk      FF     9,969      117.7    125.9   133.3   15.6
+cfg_clk  SS     67         63.1     63.8    64.9    1.8
+cfg_clk  FF     67         35.4     36.5    38.4    3.0
 ======== ====== ========== ======== ======= ======= =========
 
-The worst clock slew at a register is 28.9 ps at TT (run r05). Port budgets
+The worst clock slew at a register is 23.3 ps at TT (run r09). Port budgets
 count from the mean arrival, so the chip's tree should deliver ``clk`` to
 every slice's clock pin at the same time. The timing views give the clock
 tree as a span from its shortest to its longest path (section 5). They count
 from a clock pin with no port driver, whereas sign-off drives every port with
-``BUFx2_ASAP7_75t_L``. On ``cfg_clk`` the two sets of figures differ by up to
-18 ps.
+``BUFx2_ASAP7_75t_L``. The two sets of figures differ most at the early end.
+The views' shortest ``clk`` path at SS is 160.4 ps, which is 39.7 ps ahead of
+the earliest register in run r09, and on ``cfg_clk`` the views are up to
+15.4 ps earlier.
 
 5 Port timing
 =============
@@ -119,17 +123,17 @@ registers. The views do not give that mean, so each check counts from the end
 of the views' clock tree span that is worse for it. The figures are read at
 an input transition of 20 ps and an output load of 10 fF. The script fails
 when a figure is missing or a budget is missed. The three tables below were
-printed from the views of the run r05 layout, and all times are in ps.
+printed from the views of the released layout, and all times are in ps.
 
 The first table gives the views' clock tree span.
 
 ======= ====== ======== ======= ====== ========
 Clock   Corner Shortest Longest Spread Midpoint
 ======= ====== ======== ======= ====== ========
-clk     SS     205.9    270.6   64.7   238.2
-clk     FF     120.8    171.9   51.1   146.4
-cfg_clk SS     54.5     59.2    4.7    56.8
-cfg_clk FF     35.6     39.4    3.8    37.5
+clk     SS     160.4    224.8   64.4   192.6
+clk     FF     98.4     135.0   36.6   116.7
+cfg_clk SS     47.7     53.3    5.6    50.5
+cfg_clk FF     29.3     34.2    4.9    31.8
 ======= ====== ======== ======= ====== ========
 
 The second table gives the inputs. Setup and hold are the worst of the
@@ -137,17 +141,21 @@ interface's ports against the clock pin. Allowed is the longest outside delay
 that the view leaves after the setup uncertainty (28 ps), and the margin is
 what remains of it beyond the budget. The hold margin is the slack for an
 outside delay of 0 after the hold uncertainty (10 ps), the worse of SS and FF.
+The cascade input is fed only by the cascade output of the neighbouring
+slice, so its hold margin is that output's earliest clock-to-output less the
+hold time and the uncertainty, at the same corner, with both slices' clock
+pins reached at once.
 
 ================ ======= ===== ======== ======= ======= ====== ======= ====== ===========
 Inputs           Clock   Ports Setup SS Hold SS Hold FF Budget Allowed Margin Hold margin
 ================ ======= ===== ======== ======= ======= ====== ======= ====== ===========
-sample input     clk     33    105.6    161.5   103.6   376.0  536.8   160.8  7.2
-cascade input    clk     257   20.4     176.7   105.3   330.0  622.0   292.0  5.5
-scatterer stream clk     66    -62.8    176.6   107.2   515.0  705.2   190.2  3.6
-chirp strobe     clk     1     -57.9    137.9   94.4    470.0  700.3   230.3  16.5
-register port    cfg_clk 20    317.4    2.0     10.2    5000.0 9595.4  4595.4 15.4
-scan             cfg_clk 1     52.6     7.6     6.8     470.0  9860.2  9390.2 18.8
-scan             clk     15    -74.4    175.4   105.1   470.0  716.8   246.8  5.7
+sample input     clk     33    147.9    129.7   84.0    376.0  540.2   164.2  4.4
+cascade input    clk     257   62.5     161.1   86.3    330.0  625.7   295.7  87.6
+scatterer stream clk     66    15.0     135.4   85.7    515.0  673.2   158.2  2.7
+chirp strobe     clk     1     -45.7    123.8   79.4    470.0  733.9   263.9  9.0
+register port    cfg_clk 20    317.1    -5.5    4.4     5000.0 9601.6  4601.6 14.9
+scan             cfg_clk 1     149.3    -62.6   -33.7   470.0  9769.4  9299.4 53.0
+scan             clk     15    -16.3    137.3   82.7    470.0  704.5   234.5  5.7
 ================ ======= ===== ======== ======= ======= ====== ======= ====== ===========
 
 The third table gives the outputs. Output SS is the longest clock-to-output
@@ -156,17 +164,25 @@ delay at SS, and output FF the shortest (early) one at FF.
 ================ ======= ===== ========= ========= ====== ======= ====== ===========
 Outputs          Clock   Ports Output SS Output FF Budget Allowed Margin Hold margin
 ================ ======= ===== ========= ========= ====== ======= ====== ===========
-cascade output   clk     257   588.7     204.1     330.0  530.1   200.1  22.2
-scatterer stream clk     1     465.5     250.6     515.0  653.4   138.4  68.7
-register port    cfg_clk 33    205.2     97.4      5000.0 9821.3  4821.3 47.9
-scan             cfg_clk 1     239.3     132.6     470.0  9787.2  9317.2 83.1
-scan             clk     15    429.6     192.8     470.0  689.3   219.3  10.9
+cascade output   clk     257   557.9     183.9     330.0  515.6   185.6  38.9
+scatterer stream clk     1     450.6     237.2     515.0  622.9   107.9  92.2
+register port    cfg_clk 33    204.4     90.0      5000.0 9815.4  4815.4 45.8
+scan             cfg_clk 1     257.4     140.1     470.0  9762.3  9292.3 95.9
+scan             clk     15    423.6     177.1     470.0  649.8   179.8  32.1
 ================ ======= ===== ========= ========= ====== ======= ====== ===========
 
-Every budget is met with at least 138 ps to spare. The input hold margins of
-3.6 to 7.2 ps on ``clk`` assume the chip launches no earlier than the
-block's earliest register clock, so the chip should keep its own hold margin
-on these ports. Three kinds of input carry no arc and are not judged:
+Every setup budget is met with at least 107.9 ps to spare, the least on the
+scatterer stream output. The hold margins of the other inputs count from the
+views' shortest clock path, as if the chip launched an input that early. That
+path (160.4 ps at SS) is about 40 ps shorter than the clock of the earliest
+register in run r09; which clock pin it ends at was not traced, so the
+reading is pessimistic by an unknown share. Counted that way,
+``casc_in_valid`` would miss hold by 10.7 ps at SS, since its hold time is
+161.1 ps. Fed from the neighbouring slice, as
+it is in the chain, it keeps 87.6 ps, and sign-off, counting from the mean
+arrival, meets its hold by 20.6 ps at SS and 19.2 ps at FF (run r09). The
+other inputs on ``clk`` keep 2.7 to 9.0 ps, and the chip should keep its own
+hold margin on every ``clk`` input. Three kinds of input carry no arc and are not judged:
 ``csr_wdata[31:8]`` is read by no register, ``scan_en`` is 0 in functional
 use, and ``rst_n`` and ``cfg_rst_n`` are asynchronous. The views leave out the
 constraints' exceptions that name a ``-to`` point. These bound only paths
@@ -193,23 +209,22 @@ the event.
 7 Power
 =======
 
-The table below gives the power and supply figures of sign-off run r05, on
+The table below gives the power and supply figures of sign-off run r09, on
 the workload run of the testbench (18,053 ns) at TT and 0.7 V.
 
 =================================== =========================================
 Figure                              Value
 =================================== =========================================
-Power on the workload               57.4 mW
-Macros                              34.0 mW (59%), of which 16.0 mW (28% of
+Power on the workload               56.2 mW
+Macros                              34.0 mW (61%), of which 16.0 mW (28% of
                                     the total) are the stated macro figures
-Clock network                       3.1 mW
-Supply current, each rail           82.0 mA (57.4 mW at 0.7 V)
-Static drop, VDD                    1.87% (13.1 mV), worst at scatterer
-                                    table 0
-Static drop, VSS                    1.51% (10.6 mV), worst at replica 0
-Left for the chip's grid, VDD       0.13% (0.9 mV) of the 2% budget
-Left for the chip's grid, VSS       0.49% (3.4 mV) of the 2% budget
-Largest current in one grid segment 7.8 mA (VDD), 6.1 mA (VSS)
+Clock network                       3.4 mW
+Supply current, each rail           80.3 mA (56.2 mW at 0.7 V)
+Static drop, VDD                    0.979% (6.85 mV), worst at the list SRAM
+Static drop, VSS                    0.947% (6.63 mV), worst at the list SRAM
+Left for the chip's grid, VDD       1.02% (7.1 mV) of the 2% budget
+Left for the chip's grid, VSS       1.05% (7.4 mV) of the 2% budget
+Largest current in one grid segment 2.9 mA (VDD), 4.9 mA (VSS)
 =================================== =========================================
 
 The stated macro figures are 4 mW for each delay-line replica and 2 mW for
@@ -218,10 +233,14 @@ each other macro. They are added to what the SRAMs' own timing views state
 feed point of each supply every 50 um in both directions, each on the nearest
 M9 strap of its supply (12 points per rail), as a chip grid with a bump of
 each supply at that pitch would feed the block. The specification allows 2%
-per rail for the chip's grid and the block together. The block's grid was
-designed for 1% and reaches 1.87% on VDD, so the chip's grid from the bumps
-to the straps has less than 1 mV left on VDD. This is listed as open in
-``signoff/pending``.
+per rail for the chip's grid and the block together, and the block's grid is
+designed for at most 1%. The block stays within that share on both rails, so
+the chip's grid from the bumps to the straps has just over 1% left on each.
+
+The drop depends on where the bumps lie. The grid's M8 straps sit astride
+the chip's bump rows at y = 25 um and every 50 um above. A chip that places
+the block with its bump rows elsewhere must move the M8 straps with them, as
+section 6 of the document "echo_slice specification" states.
 
 8 Test
 ======
@@ -230,8 +249,9 @@ All flip-flops are scan flip-flops in 16 chains, each from ``scan_in[n]`` to
 ``scan_out[n]``. In shift mode ``scan_en`` is 1 and both clocks run at
 100 MHz. The ASAP7 scan flip-flop has only an inverted output, so each
 flip-flop inverts the pattern and a chain of odd length returns it inverted.
-The inverters that the router put on the chains come in pairs. The table
-below gives the chains of the run r05 layout.
+The chains are re-ordered along the clock tree's leaves once the tree
+stands, and the inverters that the router put on them come in pairs. The table
+below gives the chains of the released layout.
 
 ======= ====== ======== ======================================
 Clock   Length Output   Chains
@@ -246,18 +266,18 @@ cfg_clk 67     inverted 15
 
 The SRAM macros have a typical timing view only, which sign-off derates by
 10%, and their power is the stated figure added to that view. The table
-below lists the figures of run r05 that rest on them.
+below lists the figures of run r09 that rest on them.
 
 ====================================== =============================================
 Figure                                 Value
 ====================================== =============================================
-Setup slack of paths into or out of    137.0 ps at SS, worst at replica 0's address
+Setup slack of paths into or out of    107.4 ps at SS, worst at replica 1's address
 an SRAM
-Hold slack of paths into or out of     8.1 ps at FF, worst at replica 0's address
-an SRAM
-Macro power                            34.0 mW of the 57.4 mW (section 7)
+Hold slack of paths into or out of     10.7 ps at FF, worst at replica 1's write
+an SRAM                                data
+Macro power                            34.0 mW of the 56.2 mW (section 7)
 Static drop and supply current         all figures of section 7
 ====================================== =============================================
 
-The port timing of section 5 does not rest on them, because in run r05 no
+The port timing of section 5 does not rest on them, because in run r09 no
 path from or to a port starts or ends at an SRAM.

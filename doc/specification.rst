@@ -124,15 +124,17 @@ The table below gives the insertion delay of each tree on the routed layout,
 as sign-off reads it: the mean arrival at the flip-flops' clock pins, midway
 between early and late, with the earliest and the latest. Skew is the latest
 less the earliest.
-The SRAM clock pins arrive 9 to 26 ps ahead of the mean at SS.
+The figures are those of sign-off run r09. The SRAM clock pins arrived 9 to
+26 ps ahead of the mean at SS in run r07. Sign-off reports no arrival at
+them, so that figure was not checked on the released tree.
 
 ======== ====== ============== =================== =========
 Clock    Corner Mean (ps)      Earliest to latest  Skew (ps)
 ======== ====== ============== =================== =========
-clk      SS     211.0          201.0 to 221.6      20.6
-clk      FF     126.1          117.2 to 135.2      17.9
-cfg_clk  SS     62.8           61.7 to 63.4        1.7
-cfg_clk  FF     36.0           35.2 to 37.0        1.8
+clk      SS     211.9          200.1 to 223.7      23.6
+clk      FF     125.9          117.7 to 133.3      15.6
+cfg_clk  SS     63.8           63.1 to 64.9        1.8
+cfg_clk  FF     36.5           35.4 to 38.4        3.0
 ======== ====== ============== =================== =========
 
 3 Memories and slot plan

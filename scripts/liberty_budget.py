@@ -30,6 +30,11 @@ INTERFACES = [
     ("scan",             ["scan_en", "scan_in[*]", "scan_out[*]"]),
 ]
 
+# An input fed only by the same output of the neighbouring slice. Its hold is
+# judged against that output's earliest clock-to-output in the same view, with
+# both clock pins reached at once, as the chip delivers the clock.
+CHAINED = {"cascade input": ["casc_out_valid", "casc_out_data[*]"]}
+
 
 # ------------------------------------------------------------------------------
 # Liberty reader
@@ -376,7 +381,18 @@ def main():
                 continue
             worst_setup, worst_hold = max(setup), {corner: max(values) for corner, values in hold.items()}
             allowed = period - setup_uncertainty - slow[1] - worst_setup
-            hold_margin = min(least + span[clock, corner][0] - hold_uncertainty - worst_hold[corner] for corner in views)
+            if interface in CHAINED:
+                sources = [pin for pin in views["SS"].pins
+                           if any(fnmatch.fnmatchcase(pin, pattern.replace("[*]", "[[]*[]]")) for pattern in CHAINED[interface])]
+                launch = {corner: [clock_to_output(views[corner], pin, clock, point, early=True) for pin in sources]
+                          for corner in views}
+                if not sources or any(None in values for values in launch.values()):
+                    faults.append(f"{interface}: clock-to-output of the neighbouring slice missing")
+                    input_rows.append([interface, clock, len(pins)] + ["missing"] * 7)
+                    continue
+                hold_margin = min(min(launch[corner]) - hold_uncertainty - worst_hold[corner] for corner in views)
+            else:
+                hold_margin = min(least + span[clock, corner][0] - hold_uncertainty - worst_hold[corner] for corner in views)
             input_rows.append([interface, clock, len(pins), ps(worst_setup), ps(worst_hold["SS"]), ps(worst_hold["FF"]),
                                ps(most), ps(allowed), ps(allowed - most), ps(hold_margin)])
             if allowed < most:
