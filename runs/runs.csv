@@ -13,3 +13,5 @@ r06,signoff,,,,0,0,,"grid and drop only, grid of r05 (r06a) and new grid (r06b);
 r07,signoff,0.0404,0.0,0.0070,0,0,12505,"tree by design, chains along the leaves; slack, clocks, electrical, power; hold buffers 8,581 to 2,398; skew 20.6 ps; 56.4 mW"
 r08,signoff,0.0463,0.0,0.0096,0,,,"grid of r06 with tree of r07 (r08a: skew 35.8 ps, drop 0.978%); a tap for each SRAM (r08b, 29.8 ps); SRAM wire on its own buffer (r08d, 23.6 ps); slack and clocks"
 r09,signoff,0.0463,0.0,0.0096,0,0,12569,"make signoff from a clean checkout of 5e56cee, --record; SIGNOFF PASS, 29 passed, lock N/A (no locked files beside the clone); drop 0.979%/0.947%; skew 23.6 ps; 46,637 cells; 56.2 mW"
+r10,signoff,,,,,0,,"seven further draws of the DRC deck (seeds 1 to 7, 57 of 285 windows each) on the released layout; 0 markers beyond stock rules in each"
+r11,signoff,0.0463,0.0,0.0096,0,0,12569,"release run: make signoff RELEASE=1 from a clean checkout of 60c085c beside the locked limits; SIGNOFF PASS, 31 passed, faults 6 of 6, rebuilt 4 of 4, record 18 of 18"
