@@ -79,6 +79,14 @@ sample 0, and from then on a sample is taken in every second cycle, whatever
 0). ``rx_valid`` in the cycles between sample cycles is ignored. The cadence is
 only set again by a core reset.
 
+In a slice with CTRL.HEAD = 0, a cycle in which ``rx_valid`` is 1 starts the
+cadence only if ``casc_in_valid`` was 0 in the cycle before. In a running chain
+the upstream beats arrive every second cycle on the sample phase (section
+3.3), so a slice that is reset alone takes up the phase of its upstream
+neighbour even where ``rx_valid`` is also high between sample cycles. Before
+the upstream slice sends beats, the first ``rx_valid`` starts the cadence as
+above.
+
 Samples 4w to 4w+3 form word w of the delay line, which holds the latest 256
 words (1,024 samples).
 
@@ -185,17 +193,26 @@ Lanes beyond the set's size are idle and contribute zero.
 
 A finished set waits for the next chirp strobe. A newer finished set (from a
 later table or from TABLE_CMD.EMPTY) replaces one that is still waiting, and
-REPLACED_COUNT adds one. The scene processor should therefore send a chirp's
-table only after the preceding strobe.
+REPLACED_COUNT adds one. An empty set and a sorted set that are finished in
+the same cycle are taken in that order: the sorted set waits, and REPLACED_COUNT
+adds one for the empty set and one more if a set was waiting before. The scene
+processor should therefore send a chirp's table only after the preceding
+strobe.
 
 A strobe that arrives T_sort or more cycles after the cycle in which a table's
 ``scat_last`` record was accepted finds its set waiting, where T_sort is at
 most 2,048 for every table size, provided the sorter was idle when that
 ``scat_last`` was accepted. A strobe T_sort - 1 cycles after it finds no set
 waiting. SORT_CYCLES reports T_sort for the last table whose sort started with
-the sorter idle. The sorter counts as busy until the end of the cycle in which
-a strobe first finds the previous set waiting, so a table whose ``scat_last``
-is accepted in that cycle is not timed.
+the sorter idle.
+
+The sorter is busy from the cycle in which it takes a table until the cycle
+before that table's set starts waiting, whatever strobes come meanwhile. A
+table whose ``scat_last`` is accepted while the sorter is busy, or while
+another complete table waits for the sorter, is sorted as soon as the sorter
+is idle and is not timed. A table whose ``scat_last`` is accepted in the first
+cycle in which the previous set is waiting is therefore timed, and one
+accepted in the cycle before is not.
 
 5 Rendering arithmetic
 ======================
@@ -279,9 +296,15 @@ takes effect at most once. No command is created or repeated by the reset. The
 core keeps rendering with its registers as they were, and its counters keep
 counting. STATUS.ACCESS_IN_RESET is cleared.
 
-``cfg_rst_n`` must stay low for at least three ``cfg_clk`` cycles. A request
-in the first ``cfg_clk`` cycle after the configuration reset ends is accepted
-and acknowledged.
+``cfg_rst_n`` must stay low for at least three ``cfg_clk`` cycles. The port
+takes a request only if it has seen ``csr_req`` low in at least one
+``cfg_clk`` cycle since it last started an access, in reset or not. A request
+held high through the whole reset is therefore taken as the abandoned access:
+the port starts no access for it until ``csr_req`` has been low, so an
+abandoned command is never repeated. A master that lowers ``csr_req`` for at
+least one cycle while ``cfg_rst_n`` is low can raise a request in the first
+``cfg_clk`` cycle after the configuration reset ends, and it is accepted and
+acknowledged.
 
 7.3 The crossing under one-domain resets
 ----------------------------------------
@@ -315,10 +338,17 @@ acknowledge is not taken twice.
 An access starts in the first cycle in which the port is idle and sees
 ``csr_req`` high. Registers of the configuration side (ID, STATUS) are
 acknowledged in the next cycle. Registers of the core are acknowledged after
-the crossing, between 3 and 12 ``cfg_clk`` cycles after the access starts. While the core is in reset or initializing, the
-configuration side answers core registers itself: a read returns 0, a write is
-dropped, and STATUS.ACCESS_IN_RESET is set. An access that is waiting on the
-crossing when the core enters reset is answered in the same way, once.
+the crossing, between 3 and 12 ``cfg_clk`` cycles after the access starts.
+
+While STATUS.CORE_IN_RESET is 1, the configuration side answers core registers
+itself: a read returns 0, a write is dropped, and STATUS.ACCESS_IN_RESET is
+set. An access that is waiting on the crossing when the core enters reset is
+answered in the same way, once. CORE_IN_RESET is the core's reset state, from
+the reset taking effect to the end of the initialization, seen through a
+synchronizer 1 ``clk`` cycle and 2 to 3 ``cfg_clk`` cycles late. For that short
+time after ``scat_ready`` rises, core registers are still answered by the
+configuration side, so a master that starts a core access after a core reset
+first reads CORE_IN_RESET as 0.
 
 Accesses to unused addresses are answered by the configuration side in the
 next cycle: they read 0, ignore writes and never set STATUS.ACCESS_IN_RESET. A
@@ -370,6 +400,8 @@ scat_last and strobe in the same cycle        the table is complete and goes to 
 strobe while the sorter runs                  old set stays, NOT_READY_COUNT adds one
 two finished sets before one strobe           the newer one waits, REPLACED_COUNT adds one
 TABLE_CMD.EMPTY while the sorter runs         empty set waits; the sorted set replaces it
+TABLE_CMD.EMPTY in the cycle a sort finishes  the sorted set waits; the empty one counts as replaced
+request held high over a configuration reset  not taken; no access until csr_req is seen low
 counter event and clearing write together     the write wins: the counter reads 0
 write of CTRL and a word boundary             order free within the 16-cycle window above
 access and core reset                         answered once by the configuration side
