@@ -5,6 +5,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/eco.mk
 include tb/bench.mk
 include scripts/scripts.mk
 
@@ -26,11 +27,27 @@ signoff-lock:
 # ------------------------------------------------------------------------------
 # Complete sign-off
 # ------------------------------------------------------------------------------
-# Builds every stage to GDS, the ECO stage among them, the hand-off views and
-# the layout picture, then runs the sign-off command and the project's own
-# scripts. Every part runs, and any failure fails the target.
-.PHONY: signoff
+# make signoff signs off release 1.1: it builds the 1.0 layout to GDS, applies
+# ECO 1 to it, builds the GDS, views and picture of the result, then runs the
+# sign-off command on the ECO's configuration and the project's own scripts on
+# its layout. make signoff-1.0 does the same for the released 1.0 layout alone
+# and gives its recorded figures. Every part runs, and any failure fails the
+# target. RELEASE=1 applies the release bars in place of recording.
+.PHONY: signoff signoff-1.0 eco-signoff-run
 signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-gds eco-views eco-picture
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	for step in eco-scan-shift eco-reset-sim eco-targets; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+eco-signoff-run: $(ECO_NETLIST) $(ECO_FINAL_ODB)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-1.0:
 	$(MAKE) --no-print-directory gds views picture-routed
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -39,13 +56,18 @@ signoff:
 	done; \
 	exit $$status
 
+# The function checks of the ECO's configuration on the patched copy.
+.PHONY: eco-function
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1_function
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The order puts the quick checks first. Every step runs, even after a failure,
 # and the last line counts them.
 CI_STEPS := check-sine model-test bench sim bench-random-start survivors-formal \
-            liberty-budget liberty-budget-bad signoff-function place \
+            liberty-budget liberty-budget-bad signoff-function eco-function place \
             floorplan-check floorplan-check-bad equiv early
 
 .PHONY: ci
@@ -72,5 +94,8 @@ help:
 	@echo "make liberty-budget     port budgets read from the committed timing views"
 	@echo "make handoff       copies the built LEF and Liberty into handoff/"
 	@echo "make place         synthesis and layout through detailed placement"
-	@echo "make signoff       the whole flow to GDS and the complete sign-off, recorded"
-	@echo "                   (RELEASE=1 adds the release bars)"
+	@echo "make signoff       release 1.1: the 1.0 flow to GDS, ECO 1, and the complete sign-off"
+	@echo "                   of the ECO's configuration, recorded (RELEASE=1: the release bars)"
+	@echo "make signoff-1.0   the same for the released 1.0 layout alone"
+	@echo "make eco-tests-on-1.0   the cases of ECO 1 on the 1.0 RTL, which must fail"
+	@echo "make eco-bench, eco-sim   the testbench of the patched copy"
