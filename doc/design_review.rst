@@ -79,3 +79,57 @@ every configuration reset of the cfg_reset run found the request toggle at 0;
 that run now also resets after an odd number of commands. The four-state
 reset simulation of the synthesized netlist passes with the fault of R6, so
 that finding rests on the core_reset run alone.
+
+3 Findings against release 1.0
+==============================
+
+A reading of the released RTL against the requirements and the document
+"echo_slice interface" found the cases below, which no run of the 1.0
+testbench met. Each was first written as a testbench case and seen to fail on
+the 1.0 RTL (run r12). The fixes went in as ECO 1 on the released layout
+(specification, section 12). F1 and F2 have a fault under ``eco/faults`` that
+undoes the fix, which the sign-off configuration of ECO 1 plants and the named
+run must catch.
+
+==== =========== ====================================================== ================================================ =============================
+Id   Severity    Failing case                                           Fix                                              Covered by
+==== =========== ====================================================== ================================================ =============================
+F1   high        Table A of 1 record, then a full table B whose last    The select pass ends at the last record. Each    run workload (every table
+                 record is accepted 2 cycles after A's set waits. The   counts word carries the epoch bit of the table   timed at the ports, worst
+                 select pass still clears counts for 250 cycles, so B   that wrote it, and older words read as zero, so  T_sort at most 2,048); fault
+                 is sorted late and first found 2,052 cycles after its  no pass clears the memory. The interface now     sort_clears_counts
+                 last record, against the throughput target of 2,048.   defines the sorter as idle once the previous set
+                 SORT_CYCLES keeps A's figure. With A at 100 records B  waits, and such a table is timed.
+                 is 150 cycles late.
+F2   medium-high A TABLE_CMD.EMPTY write is executed, then cfg_rst_n    The port takes a request only after it has seen  run cfg_reset (requests held
+                 falls while the master holds csr_req without an        csr_req low since it last left idle, in reset or through a configuration
+                 acknowledge. The port starts the same access after the not (interface, section 7.2).                    reset); fault
+                 reset, so EMPTY runs twice, a sorted set that arrived                                                   held_request_repeated
+                 between is replaced and REPLACED_COUNT counts once too
+                 often.
+F3   medium      Slice 1 of a running chain is reset alone, with        A slice with CTRL.HEAD = 0 starts its cadence    chain bench (slice 1 reset
+                 rx_valid high between sample cycles. Its cadence can   only in a cycle after one without an upstream    alone, both release parities)
+                 start on the odd cycle, every upstream beat then       beat, one flip-flop (interface, section 3.1).
+                 passes as upstream alone and the slice's taps vanish
+                 from the output with no flag or count.
+F4   medium      TABLE_CMD.EMPTY reaches the core in the cycle in which The empty set is taken first and at once         run tables (EMPTY moved
+                 the queue finishes. The empty set is loaded first and  replaced, so the sorted set waits from its usual across the sort's last cycle,
+                 the sorted set a cycle later, so a strobe at T_sort    cycle. A replacement of a set that was already   strobe at T_sort)
+                 commits the empty set and SORT_CYCLES reads T_sort +   waiting is counted a cycle later (interface,
+                 1.                                                     sections 4.4 and 9).
+F5   low         A CTRL.ENABLE write timed from scat_ready after a core No change of the design. The interface defines   run core_reset (a core access
+                 reset can be refused, since the configuration side     the window by STATUS.CORE_IN_RESET (section      once CORE_IN_RESET reads 0)
+                 answers core registers until its synchronized reset    8.1).
+                 state falls, 1 clk and 2 to 3 cfg_clk cycles after the
+                 initialization.
+==== =========== ====================================================== ================================================ =============================
+
+The interface of release 1.0 counted the sorter busy until a strobe found the
+previous set, so it excused the case of F1. The throughput target of the
+requirements did not, and the interface now counts the sorter idle from the
+first cycle in which the previous set waits. The fix of F1 also replaces the
+clearing of the counts in every select pass, which was the second half of the
+fix of R2; the initialization after a core reset, the first half, stays. F5
+asked for a decision between the design and the document. The window was
+defined in the document, because STATUS.CORE_IN_RESET already shows it to the
+master and the design answers exactly while it reads 1.

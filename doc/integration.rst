@@ -22,6 +22,33 @@ of the released layout, made from a clean checkout, and the committed views
 were written from the same layout. Figures read from the committed LEF and
 Liberty files are marked as views of the released layout.
 
+1.1 Release 1.1
+---------------
+
+Release 1.1 is release 1.0 with ECO 1, which fixes the findings F1 to F4 of
+the document "echo_slice design review" (section 3) in the routed layout
+(specification, section 12). For the chip, the outline, the pins and their
+order, the supply straps and the clock trees' structure are those of 1.0,
+and the hand-off views of 1.1 are committed in ``handoff/1.1`` beside those of
+1.0 in ``handoff/``. The chip must now keep three rules of the interface:
+
+- The register port's master lowers ``csr_req`` for at least one
+  ``cfg_clk`` cycle while ``cfg_rst_n`` is low. A request held high through
+  the whole configuration reset is taken as the abandoned access and not
+  started again (interface, section 7.2).
+- A slice that is not the head starts its sample cadence only in a cycle that
+  follows one without ``casc_in_valid``, so the upstream slice must keep its
+  beats on the sample phase while a downstream slice restarts. The head slice
+  is not affected, and its ``casc_in_valid`` may still be tied low
+  (interface, section 3.1).
+- After a core reset, the master starts core-register accesses once
+  STATUS.CORE_IN_RESET reads 0, not from ``scat_ready`` (interface, section
+  8.1).
+
+A full table whose last record arrives once the previous set waits is now
+sorted at once, so every table sent after the preceding strobe meets the
+throughput target.
+
 2 Views
 =======
 

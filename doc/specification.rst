@@ -472,3 +472,54 @@ flip-flops (6,709 um2), the taps (152 um2) and the macros fill 48% of a core
 about 1.3 wide for 1 high, and the core and the margin are whole multiples of
 eight rows (2.16 um). The outline is recorded in ``signoff/outline.txt`` and
 never grows.
+
+12 ECO 1
+========
+
+Release 1.1 fixes the findings F1 to F4 of the design review (section 3 of the
+document "echo_slice design review") as a functional ECO on the routed layout
+of release 1.0. The RTL and the scripts of 1.0 stay as they are, so that the
+1.0 database is still rebuilt from them. The fixes and their testbench cases
+are patches in ``eco/``, which make applies to a copy of the sources.
+
+The table below lists the RTL changes.
+
+======= ================ ==================================================================
+Finding Unit             Change
+======= ================ ==================================================================
+F1      range_sort       The select pass ends at the last record. Each counts word carries
+                         in bit 8 the epoch of the table that wrote it, a register that
+                         toggles when a table is taken, and a word of another epoch reads
+                         as zero. The prefix pass writes every word, so one bit tells the
+                         tables apart and no pass clears the memory after a sort.
+F2      csr_port         A register without reset records that ``csr_req`` was low since
+                         the port last left idle, and a new access needs it. A request
+                         held through a configuration reset is therefore not taken again.
+F3      sample_in        A slice with CTRL.HEAD = 0 starts its cadence only in a cycle
+                         after one without ``casc_in_valid``, through one register.
+F4      tap_alloc        An empty command and a finished queue in the same cycle load the
+                         queue's set, and a replaced set that was waiting before is
+                         counted one cycle later by a register that takes the place of
+                         the one that deferred the queue.
+======= ================ ==================================================================
+
+With the epoch bit, the counts memory is cleared only by the initialization
+after a core reset, which writes epoch 0, while the first table after it takes
+epoch 1. The throughput budget of section 5 is unchanged for a table sorted
+from idle. A table that ends as soon as the previous set waits now starts its
+sort at once, where the select pass of 1.0 held it for up to 255 cycles.
+
+The ECO flow runs in four steps. The two RTL versions are elaborated to
+single-bit gates with the same front end, and every register bit, macro pin
+and clock-gate enable whose logic cone differs is listed
+(``scripts/eco_changes.py``). The patched RTL is synthesized as the base flow
+does, and the cones of the listed end points are copied from that netlist
+into the routed database, wired to the start points of the layout by register
+name (``scripts/eco_cones.py``). The layout stage (``flow/13_eco1.tcl``) then
+sweeps the old cones, gives new registers their scan twin, the clock net and
+the scan enable of a neighbouring register and a place in its chain, places
+the new cells in free sites with every released cell held, reroutes the
+changed nets, and repairs on extracted wires only what falls below the
+margins. The released layout kept at least 41 ps of setup slack on these
+wires, so the repair works only on paths that the change made worse, with a
+setup margin of 30 ps. Fill, GDS and views follow as in the base flow.

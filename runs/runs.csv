@@ -15,3 +15,5 @@ r08,signoff,0.0463,0.0,0.0096,0,,,"grid of r06 with tree of r07 (r08a: skew 35.8
 r09,signoff,0.0463,0.0,0.0096,0,0,12569,"make signoff from a clean checkout of 5e56cee, --record; SIGNOFF PASS, 29 passed, lock N/A (no locked files beside the clone); drop 0.979%/0.947%; skew 23.6 ps; 46,637 cells; 56.2 mW"
 r10,signoff,,,,,0,,"seven further draws of the DRC deck (seeds 1 to 7, 57 of 285 windows each) on the released layout; 0 markers beyond stock rules in each"
 r11,signoff,0.0463,0.0,0.0096,0,0,12569,"release run: make signoff RELEASE=1 from a clean checkout of 60c085c beside the locked limits; SIGNOFF PASS, 31 passed, faults 6 of 6, rebuilt 4 of 4, record 18 of 18"
+r12,bench,,,,,,,"ECO 1 cases on the 1.0 RTL (make eco-tests-on-1.0): workload, tables, cfg_reset, core_reset and both chain seeds fail as intended; FIGURE sort_cycles 2052"
+r13,eco,0.0355,0.0,0.0090,0,0,,"ECO 1 stage on the released database (working build): 611 end points re-coned, 1,369 cells added, 894 removed, 0 moved, 2,709 nets rerouted; stage figures on its own extraction"
