@@ -89,10 +89,18 @@ proc eco_instance_net {name pin} {
   eco_pin_net [eco_pin $inst $pin]
 }
 
+# An input port meets logic only through its port buffer, so new logic takes
+# the buffer's output.
 proc eco_port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { eco_error "port $name has no net" }
-  return [$bterm getNet]
+  set loads [lsearch -all -inline -not [[$bterm getNet] getITerms] {}]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach out [[[lindex $loads 0] getInst] getITerms] {
+      if {[$out isOutputSignal]} { return [eco_pin_net $out] }
+    }
+  }
+  eco_error "port $name does not drive one buffer alone"
 }
 
 proc eco_cell {name master} {
