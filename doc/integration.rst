@@ -54,7 +54,10 @@ throughput target.
 
 ``make views`` writes the hand-off views from the routed block into
 ``build/flow/views``, and ``make handoff`` copies the abstract and the three
-timing views into ``handoff/``. The table below lists the views.
+timing views into ``handoff/``. For release 1.1, ``make eco-views`` and
+``make eco-handoff`` do the same from the layout after ECO 1, into
+``build/eco1/flow/views`` and ``handoff/1.1``. The table below lists the
+views.
 
 =========== =========== ===================================================================
 View        Committed   Content

@@ -15,3 +15,19 @@ echo_slice,setup_slack_ns,0.046264
 echo_slice,synth_cells,40316
 echo_slice,timed_endpoints,42028
 echo_slice,wire_length_um,280462
+echo_slice-eco1,bench_cascade_latency_cycles,4
+echo_slice-eco1,bench_sample_latency_cycles,26
+echo_slice-eco1,bench_sort_cycles,1803
+echo_slice-eco1,cell_area_um2,7327.32
+echo_slice-eco1,core_area_um2,25443.8
+echo_slice-eco1,die_area_um2,26851.9
+echo_slice-eco1,excepted_endpoints,680
+echo_slice-eco1,exceptions,8
+echo_slice-eco1,hold_slack_ns,0.009636
+echo_slice-eco1,max_delays_ns,0.941
+echo_slice-eco1,period_ns,0.941
+echo_slice-eco1,power_mw,51.8722
+echo_slice-eco1,setup_slack_ns,0.046026
+echo_slice-eco1,synth_cells,41017
+echo_slice-eco1,timed_endpoints,42040
+echo_slice-eco1,wire_length_um,314031
