@@ -18,3 +18,5 @@ r11,signoff,0.0463,0.0,0.0096,0,0,12569,"release run: make signoff RELEASE=1 fro
 r12,bench,,,,,,,"ECO 1 cases on the 1.0 RTL (make eco-tests-on-1.0): workload, tables, cfg_reset, core_reset and both chain seeds fail as intended; FIGURE sort_cycles 2052"
 r13,eco,0.0355,0.0,0.0090,0,0,,"ECO 1 stage on the released database (working build): 611 end points re-coned, 1,369 cells added, 894 removed, 0 moved, 2,709 nets rerouted; stage figures on its own extraction"
 r14,signoff,0.0460,0.0,0.0096,0,0,12594,"make signoff from a clean checkout of 40e29ab beside the locked limits: ECO 1 layout, --record; SIGNOFF PASS, 31 passed; drop 0.940%/0.908%; 1,352 cells added, 874 removed, 0 moved, 3,795 nets rerouted; 51.9 mW"
+r15,signoff,,,,,0,,"seven further draws of the DRC deck (seeds 1 to 7, 57 of 285 windows each) on the ECO 1 layout; 0 markers beyond stock rules in each; union of windows unknown"
+r16,signoff,0.0460,0.0,0.0096,0,0,12594,"release run: make signoff RELEASE=1 from a clean checkout of b770084 beside the locked limits; SIGNOFF PASS, 32 passed, faults 2 of 2, rebuilt 4 of 4, record 18 of 18; layout byte for byte that of r14"
