@@ -1,12 +1,7 @@
 # ============================================================================
 # echo_slice.common.toml
-# Sign-off settings shared by both grades of the echo slice
+# Sign-off settings shared by every release and grade of the echo slice
 # ============================================================================
-
-[files]
-synth = "build/synth/echo_slice.v"
-def   = "build/flow/echo_slice.final.def"
-gds   = "build/flow/echo_slice.gds"
 
 # supply feed points for the drop analysis
 [power]
@@ -71,9 +66,3 @@ reason = "request and acknowledge toggles and each domain's reset state, one bit
 scheme = "qualified"
 from   = ["u_csr_port.held_write", "u_csr_port.held_address", "u_csr_port.held_data", "u_csr_port.read_hold"]
 reason = "held command and read data, stable while the toggle that qualifies them is in flight"
-# two-slice chain, slice 1 four cycles behind slice 0
-[[extra_bench]]
-top = "echo_chain_tb"
-files = ["model/echo_model.sv", "tb/echo_chain_tb.sv"]
-inc = ["model"]
-plusargs = ["+seed=1", "+seed=2"]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the echo slice at 941 ps
 # ============================================================================
 
-include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml"]
+include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml", "signoff/echo_slice.files.toml"]
 design  = "design.json"
 
 # modes

@@ -6,7 +6,7 @@
 # The same layout and limits as the main configuration, timed at the 1.25 GHz
 # grade. The design description differs from design.json in the period of clk
 # alone, so that the testbench and the power workload run at 800 ps.
-include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml"]
+include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml", "signoff/echo_slice.files.toml"]
 name    = "echo_slice-1250"
 design  = "build/design/echo_slice_1250.json"
 
