@@ -96,7 +96,40 @@ diff --git a/rtl/scatter_ingest.sv b/rtl/scatter_ingest.sv
    // No register group here is wide and idle enough to gate.
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic        scan_en,
-@@ -89,10 +90,19 @@
+@@ -42,21 +43,25 @@
+ 
+   always_ff @(posedge clk) begin
+     if (core_rst) begin
+-      strobe   <= 1'b0;
+-      in_valid <= 1'b0;
++      strobe <= 1'b0;
+     end else begin
+-      strobe   <= chirp_strobe;
+-      in_valid <= scat_valid & scat_ready;
++      strobe <= chirp_strobe;
+     end
+   end
+ 
++  // scat_ready is still high in the first cycle of a core reset, so a record
++  // can be taken at the edge where the reset begins. in_valid and in_last keep
++  // it for one cycle instead of clearing, so that the reset's discard of an
++  // open table counts it (table closing below).
++  always_ff @(posedge clk) begin
++    in_valid <= scat_valid & scat_ready;
++  end
++
+   // The record is captured whenever ready is high, so the port data reaches
+   // the flops without the valid term. A record that finds no free buffer
+   // stays here, because ready is low until it has been written.
+   always_ff @(posedge clk) begin
+-    if (core_rst) begin
+-      in_last <= 1'b0;
+-    end else if (scat_ready) begin
++    if (scat_ready) begin
+       in_last <= scat_last;
+     end
+   end
+@@ -89,10 +94,19 @@
    assign open_after  = record_in ? ~in_last : (open_count != 9'd0);
    assign incomplete  = strobe & open_after;
  

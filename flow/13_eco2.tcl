@@ -28,15 +28,24 @@ lassign [split $signal_layers -] bottom_layer top_layer
 #   net NAME MASTER      a net of the 2.0 netlist, whose driver must be MASTER
 #   gate LABEL           the output of an earlier gate of the same fix
 #   low, high            the group's tie nets
-# Then the register's pin is moved to the last gate's output. Each fix gives
-# the registers' next state of the patched RTL exactly, in every state, so that
-# the equivalence checks prove it register by register.
+# Then the end point is moved to the last gate's output: a register's D pin,
+# or for an output port the input of the buffer that drives it. Each fix
+# gives the end point's function in the patched RTL exactly, in every state,
+# so that the equivalence checks prove it register by register.
 #
 # H1, scatter_ingest.draining. In a core reset the next state becomes
 #   ~cfg_in_reset & (draining ? ~(in_valid & in_last) : open_after)
 # and is unchanged outside it. _12627_ is ~record_in & (open_count == 0).
 #   D' = D | (core_rst & ~cfg_in_reset & ~(in_valid & in_last) & ~(~draining & _12627_))
 # AOI22 and OAI22 serve as NAND2 with one pair held by the low tie.
+#
+# H1, scatter_ingest.in_valid and in_last. scat_ready reads 1 in the first
+# cycle of a core reset, so a record can be taken at the edge where it begins.
+# The two registers keep it for one cycle, in place of clearing, so that the
+# next state of draining counts it. Their reset input, ~core_rst, is moved to
+# a tie-high net:
+#   {tie REGISTER} {SIGNAL LEVEL}  the input of the register's D driver that
+#                                  carries SIGNAL goes to the group's LEVEL tie
 #
 # H2, csr_port.ctrl_head. In a core reset CTRL.HEAD keeps its value unless the
 # configuration side is in reset too.
@@ -49,7 +58,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # The flops have only QN: the QN of the core reset synchronizer is core_rst,
 # that of the configuration state synchronizer ~cfg_in_reset.
 set fixes {
-  H1 u_scatter_ingest.draining {
+  H1 {reg u_scatter_ingest.draining} {
     last      nor2  {A {pin u_scatter_ingest.in_valid QN} B {pin u_scatter_ingest.in_last QN}}
     open      nand2 {A {pin u_scatter_ingest.draining QN} B {net _12627_ AND5x1_ASAP7_75t_L}}
     reset_n   nand2 {A {pin u_core_reset.u_sync_reset.q QN} B {pin u_csr_port.u_sync_config_state.q QN}}
@@ -58,13 +67,15 @@ set fixes {
     next_n    inv   {A {pin u_scatter_ingest.draining D}}
     next      oai22 {A1 {gate next_n} A2 low B1 {gate set_n} B2 low}
   }
-  H2 u_csr_port.ctrl_head {
+  H1 {tie u_scatter_ingest.in_valid} {not_core_rst high}
+  H1 {tie u_scatter_ingest.in_last}  {not_core_rst high}
+  H2 {reg u_csr_port.ctrl_head} {
     reset_n   nand2 {A {pin u_core_reset.u_sync_reset.q QN} B {pin u_csr_port.u_sync_config_state.q QN}}
     keep      nor2  {A {gate reset_n} B {pin u_csr_port.ctrl_head QN}}
     next_n    nor2  {A {pin u_csr_port.ctrl_head D} B {gate keep}}
     next      inv   {A {gate next_n}}
   }
-  H3 u_csr_port.csr_rdata[13] {
+  H3 {reg u_csr_port.csr_rdata[13]} {
     next_n    inv   {A {pin u_csr_port.csr_rdata[13] D}}
     next      nand2 {A {gate next_n} B {net _12122_ INVx2_ASAP7_75t_L}}
   }
@@ -107,6 +118,40 @@ proc named_net {name master} {
   return $net
 }
 
+# The pin that an end point's logic reaches: a register's D, or the input of
+# the buffer that drives an output port.
+proc end_pin {target} {
+  lassign $target kind name
+  if {$kind in {reg tie}} { return [[register $name] findITerm D] }
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} { utl::error FLW 150 "no output port $name" }
+  set buffer [driver_of [$port getNet]]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    utl::error FLW 151 "output port $name is not driven by a buffer"
+  }
+  return [$buffer findITerm A]
+}
+
+# The polarity of core_rst on a net, traced back through buffers and
+# inverters to the synchronizer, whose QN is core_rst: 1 for core_rst, 0 for
+# its complement, and nothing for a net that does not carry it.
+proc core_reset_polarity {net} {
+  set source [pin_net u_core_reset.u_sync_reset.q QN]
+  set polarity 1
+  while {$net ne $source} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set polarity [expr {!$polarity}]
+    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $polarity
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -131,20 +176,21 @@ proc free_spare {inst} {
 # ------------------------------------------------------------------------------
 # The registers that the fixes rewire must be exactly those whose cones the
 # RTL change moved.
-set fixed [lsort [lmap {id register gates} $fixes { set register }]]
+set fixed [lsort [lmap {id target gates} $fixes { lindex $target 1 }]]
 set changed {}
 set stream [open $::env(ECO_CHANGES)]
 foreach line [split [read $stream] \n] {
   if {![regexp {^(changed|added|removed) (\S+) (.*)$} $line -> kind what names]} continue
+  set names [lmap name $names { regsub {^(.*)\[0\]$} $name {\1} }]
   set match [lmap name $fixed { expr {$name in $names ? $name : [continue]} }]
-  if {$kind ne "changed" || $what ne "reg" || [llength $match] != 1} {
+  if {$kind ne "changed" || $what ni {reg out} || [llength $match] != 1} {
     utl::error FLW 144 "the RTL change moves $kind $what $names, which no fix covers"
   }
   lappend changed [lindex $match 0]
 }
 close $stream
 set changed [lsort $changed]
-if {$changed ne $fixed} { utl::error FLW 145 "changed end points {$changed}, fixed registers {$fixed}" }
+if {$changed ne $fixed} { utl::error FLW 145 "changed end points {$changed}, fixed end points {$fixed}" }
 puts "\[eco\] changed end points: [join $changed {, }]"
 
 # ------------------------------------------------------------------------------
@@ -199,8 +245,45 @@ global_route -start_incremental
 set touched {}
 set used {}
 set marks {}
-foreach {id name gates} $fixes {
-  set sink [register $name]
+foreach {id target gates} $fixes {
+  set end [end_pin $target]
+  set sink [$end getInst]
+
+  if {[lindex $target 0] eq "tie"} {
+    lassign $gates signal level
+    set driver [driver_of [$end getNet]]
+    set found {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [core_reset_polarity [$pin getNet]] eq "0"} { lappend found $pin }
+    }
+    if {$signal ne "not_core_rst" || [llength $found] != 1} {
+      utl::error FLW 153 "$id: [$driver getName] has [llength $found] inputs that carry $signal"
+    }
+    set pin [lindex $found 0]
+    lassign [centre $driver] cx cy
+    set best ""
+    set best_distance inf
+    dict for {group members} $groups {
+      lassign [group_centre $members] gx gy
+      set distance [expr {abs($gx - $cx) + abs($gy - $cy)}]
+      if {$distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+      }
+    }
+    regexp {^r(\d+)_c(\d+)$} $best -> row column
+    set tie [$block findNet [spare_net_name $row $column $level]]
+    set old [$pin getNet]
+    $tie setDoNotTouch 0
+    $pin disconnect
+    $pin connect $tie
+    $tie setDoNotTouch 1
+    dict set touched [$old getName] $old
+    dict set touched [$tie getName] $tie
+    lappend marks [$driver getName]
+    puts "\[eco\] $id: [$driver getName]/[[$pin getMTerm] getName] ([lindex $target 1]) moved from [$old getName] to [$tie getName]"
+    continue
+  }
 
   set joined [list $sink]
   set needed {}
@@ -239,7 +322,7 @@ foreach {id name gates} $fixes {
     }
   }
   if {$best eq ""} { utl::error FLW 146 "$id: no group has the spares it needs ($needed)" }
-  puts [format {[eco] %s: %s, group %s, %.1f um from the joined cells} $id $name $best [expr {$best_distance / double([$block getDefUnits])}]]
+  puts [format {[eco] %s: %s, group %s, %.1f um from the joined cells} $id [lindex $target 1] $best [expr {$best_distance / double([$block getDefUnits])}]]
 
   regexp {^r(\d+)_c(\d+)$} $best -> row column
   set ties [dict create low [$block findNet [spare_net_name $row $column low]] high [$block findNet [spare_net_name $row $column high]]]
@@ -277,6 +360,7 @@ foreach {id name gates} $fixes {
 
     set output [lindex [lmap pin [$spare getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
     set net [odb::dbNet_create $block "eco2_[string tolower $id]_$label"]
+    if {$net eq "NULL"} { utl::error FLW 152 "net eco2_[string tolower $id]_$label exists already" }
     $output connect $net
     dict set outputs $label $net
     dict set touched [$net getName] $net
@@ -286,12 +370,11 @@ foreach {id name gates} $fixes {
     puts "\[eco\] $id: [$spare getName] ($kind) drives [$net getName]"
   }
 
-  set pin [$sink findITerm D]
-  set old [$pin getNet]
-  $pin disconnect
-  $pin connect [dict get $outputs $label]
+  set old [$end getNet]
+  $end disconnect
+  $end connect [dict get $outputs $label]
   dict set touched [$old getName] $old
-  puts "\[eco\] $id: [$sink getName]/D moved from [$old getName] to eco2_[string tolower $id]_$label"
+  puts "\[eco\] $id: [$sink getName]/[[$end getMTerm] getName] moved from [$old getName] to eco2_[string tolower $id]_$label"
 }
 
 # The wires of every changed net are taken out and routed again.
@@ -350,7 +433,8 @@ foreach entry $used {
 }
 close $stream
 set stream [open $reports/13_eco2_marks.txt w]
-puts $stream [join [concat $marks [lsort [dict keys $touched]]] " "]
+puts $stream [join $marks " "]
+puts $stream [join [lsort [dict keys $touched]] " "]
 close $stream
 
 save_stage 13_eco2
@@ -366,15 +450,17 @@ read_spef $final.spef
 report_wire_length -summary -detailed_route > $reports/13_wire_length.rpt
 report_power -corner slow                   > $reports/13_power.rpt
 
-# The new paths, through each fix's last gate, at both corners.
-foreach {id name gates} $fixes {
-  set pin [[register $name] getName]/D
-  report_checks -through [get_pins $pin] -path_delay max -corner slow -digits 1 > $reports/13_[string tolower $id]_setup.rpt
-  report_checks -through [get_pins $pin] -path_delay min -corner fast -digits 1 > $reports/13_[string tolower $id]_hold.rpt
+# The new paths, through each fix's end point, at both corners.
+foreach {id target gates} $fixes {
+  set end [end_pin $target]
+  set pin [[$end getInst] getName]/[[$end getMTerm] getName]
+  set file $reports/13_[string tolower $id]_[string map {[ _ ] {}} [lindex $target 1]]
+  report_checks -through [get_pins $pin] -path_delay max -corner slow -digits 1 > ${file}_setup.rpt
+  report_checks -through [get_pins $pin] -path_delay min -corner fast -digits 1 > ${file}_hold.rpt
   foreach {corner side} {slow max fast min} {
     set paths [find_timing_paths -through [get_pins $pin] -path_delay $side -corner $corner]
-    puts [format {[eco] %s %s %s slack %.1f ps} $id $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-      [sta::time_sta_ui [get_property [lindex $paths 0] slack]]]
+    puts [format {[eco] %s %s %s %s slack %.1f ps} $id [lindex $target 1] $corner \
+      [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $paths 0] slack]]
   }
 }
 report_corners 13_eco2

@@ -151,7 +151,7 @@ eco-figures: $(ECO_FIGURES)
 # ------------------------------------------------------------------------------
 # The base flow's rules, run in a make of their own on the ECO's folder.
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) FINAL_ODB=$(ECO_FINAL_ODB) \
-             ROUTED_PNG=$(ECO_PNG) SIGNOFF_CONFIG=$(ECO_CONFIG)
+             SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 .PHONY: eco-gds eco-views eco-picture eco-handoff
 eco-gds: $(ECO_FINAL_ODB)
@@ -160,9 +160,22 @@ eco-gds: $(ECO_FINAL_ODB)
 eco-views: $(ECO_FINAL_ODB)
 	$(ECO_MAKE) views
 
-# The picture marks the spares that the fix used and its nets.
-eco-picture: $(ECO_FINAL_ODB)
-	$(ECO_MAKE) picture-routed PICTURE_MARK="$$(cat $(ECO_FLOW_DIR)/reports/13_eco2_marks.txt)"
+# The picture of the ECO layout has the spares that the fix used and the nets
+# it changed laid over it, from a second picture that shows only those and a
+# third that shows neither cells nor wires.
+ECO_MARKS := $(ECO_FLOW_DIR)/reports/13_eco2_marks.txt
+$(ECO_PNG): $(ECO_FINAL_DEF) flow/picture.tcl scripts/png_palette.py
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(ECO_FLOW_DIR)/layout.png \
+	  $(VIEWER_RUN) flow/picture.tcl > $(ECO_FLOW_DIR)/picture.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/picture.log; exit 1; }
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(ECO_FLOW_DIR)/layout_marks.png \
+	  PICTURE_ONLY="$$(sed -n 1p $(ECO_MARKS))" PICTURE_NETS="$$(sed -n 2p $(ECO_MARKS))" \
+	  $(VIEWER_RUN) flow/picture.tcl > $(ECO_FLOW_DIR)/picture_marks.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/picture_marks.log; exit 1; }
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(ECO_FLOW_DIR)/layout_blank.png PICTURE_ONLY=none PICTURE_NETS=none \
+	  $(VIEWER_RUN) flow/picture.tcl > $(ECO_FLOW_DIR)/picture_blank.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/picture_blank.log; exit 1; }
+	python3 scripts/png_palette.py $(ECO_FLOW_DIR)/layout.png $@ $(ECO_FLOW_DIR)/layout_marks.png $(ECO_FLOW_DIR)/layout_blank.png
+
+eco-picture: $(ECO_PNG)
 
 eco-handoff: $(ECO_FINAL_ODB)
 	$(ECO_MAKE) handoff HANDOFF_DIR=handoff/2.1

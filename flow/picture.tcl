@@ -14,19 +14,37 @@ foreach net [[ord::get_db_block] getNets] {
   foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
 
-# PICTURE_ONLY, a pattern of instance names, keeps those cells and the macros
-# and takes the other cells out, to show where a set of cells stands, such as
-# the spare groups. Highlights need the full GUI, so they cannot serve here.
-if {[info exists ::env(PICTURE_ONLY)] && $::env(PICTURE_ONLY) ne ""} {
+# PICTURE_ONLY, a list of patterns of instance names, keeps those cells and
+# the macros and takes the other cells out, to show where a set of cells
+# stands, such as the spare groups. Highlights need the full GUI, so they
+# cannot serve here. PICTURE_NETS, a list of net names, keeps the wires of
+# those nets alone and takes the macros out too, for a picture of a change
+# that is laid over the whole layout afterwards.
+set keep_cells [expr {[info exists ::env(PICTURE_ONLY)] ? $::env(PICTURE_ONLY) : ""}]
+set keep_nets  [expr {[info exists ::env(PICTURE_NETS)] ? $::env(PICTURE_NETS) : ""}]
+proc kept {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+if {$keep_cells ne ""} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_ONLY) [$inst getName]]} {
+    if {($keep_nets ne "" || ![[$inst getMaster] isBlock]) && ![kept [$inst getName] $keep_cells]} {
       odb::dbInst_destroy $inst
     }
   }
 }
+if {$keep_nets ne ""} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && [$net getName] ni $keep_nets} { odb::dbWire_destroy [$net getWire] }
+  }
+}
 
+set hidden {M1 M2 M3 M4 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8}
+if {$keep_nets ne ""} { set hidden {M8 M9 V7 V8} }
 set options {}
-foreach layer {M1 M2 M3 M4 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Pins false}

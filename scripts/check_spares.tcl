@@ -4,7 +4,9 @@
 # Reads SPARES_LAYOUT (a DEF, or a database of the router), prints one line for
 # each item and ends with a non-zero exit on any miss. SPARES_TABLE names a
 # file to write the spares' places to, and SPARES_REFERENCE one written before,
-# which the places must still match.
+# which the places must still match. SPARES_USED names the table of spares
+# that a fix took, which are named and checked as used, and left out of the
+# checks on ties and open outputs.
 
 source flow/common.tcl
 source flow/spares.tcl
@@ -85,15 +87,39 @@ result [expr {$total == $cells_expected && ![llength $strays]}] \
 # ------------------------------------------------------------------------------
 # Ties, open outputs and clocks
 # ------------------------------------------------------------------------------
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set stream [open $::env(SPARES_USED)]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {[string match "#*" $line] || $line eq ""} continue
+    dict set used [lindex $line 0] [lrange $line 1 end]
+  }
+  close $stream
+  if {![dict size $used]} { result 0 "spares used by the fix: $::env(SPARES_USED) names none" }
+}
+
 set untied {}
 set loaded {}
 set unclocked {}
+set used_wrong {}
 set on_port 0
 set on_tree 0
 set clock_net [[$block findBTerm clk] getNet]
 foreach inst [spare_cells] {
   lassign [spare_fields [$inst getName]] row column kind index
   if {![dict exists $expected $kind]} continue
+  if {[dict exists $used [$inst getName]]} {
+    foreach pin [$inst getITerms] {
+      if {[$pin getSigType] in {POWER GROUND}} continue
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        lappend used_wrong "[$inst getName]/[[$pin getMTerm] getName] open"
+      } elseif {[$pin isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend used_wrong "[$inst getName] output unloaded"
+      }
+    }
+    continue
+  }
   set tie [spare_tie $kind]
   set tie_kind [lindex [dict keys [dict filter $spare_tie_kinds value $tie]] 0]
   foreach pin [$inst getITerms] {
@@ -123,8 +149,14 @@ foreach inst [spare_cells] {
     }
   }
 }
-result [expr {![llength $untied]}] "inputs on their group's tie cell: [llength $untied] not[first $untied]"
-result [expr {![llength $loaded]}] "outputs open: [llength $loaded] with loads[first $loaded]"
+if {[dict size $used]} {
+  set missing [lmap name [dict keys $used] { expr {[$block findInst $name] eq "NULL" ? $name : [continue]} }]
+  result [expr {![llength $used_wrong] && ![llength $missing]}] \
+    "spares used by the fix, every pin connected and the output loaded: [dict size $used], [join [lsort [dict keys $used]] {, }][expr {[llength $used_wrong] ? ", wrong: [join $used_wrong {, }]" : ""}][expr {[llength $missing] ? ", missing: [join $missing {, }]" : ""}]"
+}
+set unused [expr {[llength [spare_cells]] - [dict size $used]}]
+result [expr {![llength $untied]}] "inputs on their group's tie cell, $unused spares not used: [llength $untied] not[first $untied]"
+result [expr {![llength $loaded]}] "outputs open, $unused spares not used: [llength $loaded] with loads[first $loaded]"
 
 set flops [llength [spare_flops]]
 set where [expr {$on_tree ? "$on_tree through the tree, $on_port on the port net" : "$on_port on the port net, before the tree"}]

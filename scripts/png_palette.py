@@ -2,10 +2,13 @@
 # ==============================================================================
 # png_palette.py    rewrites a layout picture as a small palette PNG
 # ==============================================================================
-"""Usage: png_palette.py IN.png OUT.png
+"""Usage: png_palette.py IN.png OUT.png [MARK.png BLANK.png]
 
 The layout viewer writes 8-bit RGBA. A layout picture has few colours, so the
-same image as a palette PNG of at most 256 colours is several times smaller."""
+same image as a palette PNG of at most 256 colours is several times smaller.
+MARK.png, a picture of the same layout and size that shows only some cells and
+wires, is laid over the dimmed picture in one bright colour, where it differs
+from BLANK.png, the same picture with no cells and no wires."""
 
 import struct
 import sys
@@ -60,20 +63,38 @@ def write_chunk(stream, kind, payload):
     stream.write(struct.pack(">I", zlib.crc32(kind + payload) & 0xFFFFFFFF))
 
 
+def read_png(source):
+    data = open(source, "rb").read()
+    header = b""
+    compressed = b""
+    for kind, payload in chunks(data):
+        if kind == b"IHDR":
+            header = payload
+        elif kind == b"IDAT":
+            compressed += payload
+    width, height, depth, colour, _, _, interlace = struct.unpack(">IIBBBBB", header)
+    if depth != 8 or colour not in (2, 6) or interlace:
+        sys.exit(f"{source}: only 8-bit RGB or RGBA without interlace is read")
+    channels = 4 if colour == 6 else 3
+    return unfilter(zlib.decompress(compressed), width, height, channels)[:, :, :3]
+
+
 source, target = sys.argv[1], sys.argv[2]
-data = open(source, "rb").read()
-header = b""
-compressed = b""
-for kind, payload in chunks(data):
-    if kind == b"IHDR":
-        header = payload
-    elif kind == b"IDAT":
-        compressed += payload
-width, height, depth, colour, _, _, interlace = struct.unpack(">IIBBBBB", header)
-if depth != 8 or colour not in (2, 6) or interlace:
-    sys.exit(f"{source}: only 8-bit RGB or RGBA without interlace is read")
-channels = 4 if colour == 6 else 3
-pixels = unfilter(zlib.decompress(compressed), width, height, channels)[:, :, :3]
+pixels = read_png(source)
+height, width = pixels.shape[:2]
+
+MARK_COLOUR = (255, 0, 255)
+if len(sys.argv) > 3:
+    mark = read_png(sys.argv[3])
+    blank = read_png(sys.argv[4])
+    for name, picture in ((sys.argv[3], mark), (sys.argv[4], blank)):
+        if picture.shape != pixels.shape:
+            sys.exit(f"{name} is {picture.shape[1]} x {picture.shape[0]}, not {width} x {height}")
+    marked = (mark != blank).any(axis=2)
+    if not marked.any():
+        sys.exit(f"{sys.argv[3]} marks nothing")
+    pixels = pixels // 3
+    pixels[marked] = MARK_COLOUR
 
 # The 256 commonest colours make the palette; the rare ones, mostly the edges
 # of drawn text, take the nearest of these.
