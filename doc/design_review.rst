@@ -212,3 +212,62 @@ G6); the grid below it is changed in the power grid stage (specification,
 section 13.5), and the change is judged by sign-off's own drop check on the
 rebuilt layout.
 
+5 Findings against release 2.0
+==============================
+
+The RTL, model and testbench of release 2.0 were read against the requirements,
+the specification and the document "echo_slice interface" by one reviewer who
+had no part in them, looking for wrong outputs, counters or register values,
+hangs and lost records in cases that a user can reach. The datapath, sorter,
+top-K queue, tap switch, counters, register crossing and record handshake gave
+no departure in the cases read. H1 and H2 come from a reset of one clock domain
+alone, where the documents left the outcome open and the model did the same,
+so the testbench could not see them. The table below gives the findings H1 to
+H5. The fixes of H1 to H3 change the RTL and go into release 2.1 as a change of
+the 2.0 layout in metal only (specification, section 14). The RTL change and
+the testbench cases are patches in ``eco/``, and H1 and H2 each have a fault
+under ``eco/faults`` that undoes the fix, which the named run must catch.
+
+==== ======== ======================================================== ================================================ =============================
+Id   Severity Failing case                                             Fix                                              Covered by
+==== ======== ======================================================== ================================================ =============================
+H1   high     A 100-record table streams in, its strongest record is   A core reset that finds a table open, or its     run reset_mid_table; fault
+              number 10, and rst_n pulses after record 30. The scene   rest being discarded, leaves the intake          table_rest_after_reset; the
+              processor holds record 31 while scat_ready is low and    discarding up to and including the next          four-state reset simulation
+              then sends 31 to 100 with scat_last. They are sorted as  scat_last. A core reset that sees the            (power-up)
+              a complete table of 70 records, and the next strobe      configuration side in reset too, as at power-up,
+              renders it without record 10. The reset cleared          starts it idle (interface, sections 4.3 and
+              INCOMPLETE_COUNT, so nothing shows it.                   7.1).
+H2   high     Slices 0 (head) and 1 render, the head's rx_valid is     CTRL.HEAD is kept through a core reset unless    chain bench run head_reset
+              high in some cycles between sample cycles, and rst_n of  the configuration side is in reset too, so the   (head reset alone in
+              slice 0 pulses. CTRL.HEAD returns to 0, so no beat       head's beats resume after its initialization.    mid-traffic); fault
+              leaves the head until software writes CTRL again. The    The head's rx_valid is the phase reference of    head_cleared_in_core_reset
+              restarted cadence takes the first rx_valid of either     the chain and must be 0 between sample cycles
+              parity, and on the wrong one every downstream slice      (interface, sections 3.1 and 7.1).
+              passes the upstream value alone and loses its taps.
+H3   low      Releases 1.0, 1.1 and 2.0 all read ID 0xEC51_01_08,      The version byte of ID gives the release, the    run registers (ID read); the
+              though 1.1 changed the bound on the sort time and the    major number in bits 15:12 and the minor in bits equivalence checks
+              reset rules of the register port. Software cannot tell   11:8, and reads 0x21 from release 2.1
+              which rules hold.                                        (interface, section 8.2).
+H4   low      Three statements of the documents disagree with the RTL. No change of the RTL. The documents follow it    the documents; run
+              The interface called SORT_CYCLES the T_sort of the last  (interface, sections 8.2 and 9, specification,   strobe_in_sort
+              table sorted, though it keeps that of the last timed     section 5).
+              table. The specification had every select pass clear all
+              256 counts, which the epoch bit of F1 replaced. The
+              interface had a strobe while the sorter runs keep the
+              old set and count NOT_READY, though the RTL commits an
+              EMPTY or older set that waits, as section 6 of the
+              interface requires.
+H5   low      While a strobe is held before the cadence starts,        No change of the RTL. The interface gives the    the model's check of
+              SCENE_STATUS[11:8] shows the old tap count. The model    value, 0, since a core reset leaves no set       SCENE_STATUS in the runs that
+              masked the field then, so the testbench checked nothing  active (interface, section 8.2). The model       hold a strobe before the
+              there.                                                   checks it.                                       cadence starts
+==== ======== ======================================================== ================================================ =============================
+
+The fixes of H1 and H2 tell a core reset of the slice alone from one at
+power-up by the configuration side's reset state, as the core sees it through
+its synchronizer. At power-up both resets must therefore be low together long
+enough for that state to reach the core while its own reset acts, which is a
+new rule for the chip (interface, section 7.4). H2 also makes the head's
+``rx_valid`` a phase reference, because a head that restarts alone can only
+find the phase of the chain from it. H4 and H5 change no RTL.

@@ -24,7 +24,50 @@ second configuration, ``echo_slice-1250``. The views that run r22 rebuilt are
 equal to the committed views of 2.0, and figures read from the committed LEF
 and Liberty files are marked as views of 2.0.
 
-1.1 Release 2.0
+1.1 Release 2.1
+---------------
+
+Release 2.1 is the layout of 2.0 rewired in metal only, with spare cells, to fix
+the findings H1 and H2 of the document "echo_slice design review" (section 5).
+The chip gets the same pins, outline, port budgets and views as with 2.0, and
+the views are rebuilt from the changed layout.
+
+TBD: the LEF of 2.1 against that of 2.0 (run r27), to be filled in by the lead.
+
+Apart from ID and from the outcome of a core reset of the slice alone, the
+block is cycle for cycle that of 2.0. ID reads 0xEC51_21_08, because its
+version byte now gives the release, where 2.0 and earlier read 0x01
+(interface, section 8.2). A core reset of the slice alone keeps CTRL.HEAD, so
+a head slice that is reset alone sends its beats again after its
+initialization without a register write (finding H2). It also discards the
+rest of a table that was open, up to its ``scat_last``, where 2.0 took those
+records as a new table (finding H1). A core reset during a configuration
+reset, as at power-up, clears CTRL.HEAD and starts the intake with no table
+open (interface, section 7.1).
+
+The chip must keep five rules of the interface. The first three came with
+release 1.1 and the last two come with 2.1.
+
+- The register port's master lowers ``csr_req`` for at least one
+  ``cfg_clk`` cycle while ``cfg_rst_n`` is low. A request held high through
+  the whole configuration reset is taken as the abandoned access and not
+  started again (interface, section 7.2).
+- A slice that is not the head starts its sample cadence only in a cycle that
+  follows one without ``casc_in_valid``, so the upstream slice must keep its
+  beats on the sample phase while a downstream slice restarts. The head
+  slice's ``casc_in_valid`` may still be tied low (interface, section 3.1).
+- After a core reset, the master starts core-register accesses once
+  STATUS.CORE_IN_RESET reads 0, not from ``scat_ready`` (interface, section
+  8.1).
+- The head slice's ``rx_valid`` is the phase reference of the chain and must be
+  0 in every cycle between sample cycles, so it is 1 only in cycles of one
+  parity. Every other slice receives the same pattern a multiple of four
+  cycles later (interface, section 3.1).
+- At power-up ``rst_n`` and ``cfg_rst_n`` are asserted together, with both
+  clocks running, and both stay low at the same time for at least five
+  ``cfg_clk`` cycles (interface, section 7.4).
+
+1.2 Release 2.0
 ---------------
 
 Release 2.0 carries the fixes of ECO 1 in its RTL and has a layout of its own,
@@ -106,22 +149,11 @@ are off the scan chains until a fix stitches one in. A trial fix on the
 final layout joined six spare pins to design nets in metal only, with a
 clean route and no cell moved (``make spares-trial``, run r25).
 
-The chip must keep three rules of the interface, which came with release 1.1:
+Release 2.0 needs the first three rules of section 1.1, which came with
+release 1.1. In 2.0 a core reset of the head slice alone clears CTRL.HEAD and
+stops or dephases the whole chain (finding H2).
 
-- The register port's master lowers ``csr_req`` for at least one
-  ``cfg_clk`` cycle while ``cfg_rst_n`` is low. A request held high through
-  the whole configuration reset is taken as the abandoned access and not
-  started again (interface, section 7.2).
-- A slice that is not the head starts its sample cadence only in a cycle that
-  follows one without ``casc_in_valid``, so the upstream slice must keep its
-  beats on the sample phase while a downstream slice restarts. The head slice
-  is not affected, and its ``casc_in_valid`` may still be tied low
-  (interface, section 3.1).
-- After a core reset, the master starts core-register accesses once
-  STATUS.CORE_IN_RESET reads 0, not from ``scat_ready`` (interface, section
-  8.1).
-
-1.2 Release 1.1
+1.3 Release 1.1
 ---------------
 
 Release 1.1 is release 1.0 with ECO 1, which fixes the findings F1 to F4 of
@@ -212,7 +244,8 @@ specification's grade, and ``cfg_clk`` runs at 10 ns. The two are asynchronous,
 and the block synchronizes every value that crosses between them. Both
 resets are active low and asynchronous at the pin, and each is synchronized
 inside the block in its own domain. ``cfg_rst_n`` must stay low for at least
-three ``cfg_clk`` cycles.
+three ``cfg_clk`` cycles. From release 2.1 both resets are asserted together
+at power-up (section 1.1).
 
 The table below gives the clock arrival at the block's flip-flops from the
 clock pin, as sign-off timed it in run r22. The skew is the spread of these

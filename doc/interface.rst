@@ -76,8 +76,16 @@ The slice takes one sample every second cycle. After each core reset and its
 initialization (section 7.1), the first cycle in which ``rx_valid`` is 1 gives
 sample 0, and from then on a sample is taken in every second cycle, whatever
 ``rx_valid`` says. A sample cycle in which ``rx_valid`` is 0 stores zero (I = Q =
-0). ``rx_valid`` in the cycles between sample cycles is ignored. The cadence is
-only set again by a core reset.
+0). A running cadence ignores ``rx_valid`` in the cycles between sample cycles,
+and it is only set again by a core reset.
+
+From release 2.1, ``rx_valid`` of the head slice (CTRL.HEAD = 1) must be 0 in
+every cycle between sample cycles, so it is 1 only in cycles of one parity. It
+is the phase reference of the chain. A head slice that is reset alone restarts
+its cadence on its first ``rx_valid``, and a 1 between sample cycles would put
+every downstream slice off phase. Each other slice receives its sample input
+four cycles after its upstream neighbour (section 3.3), so its ``rx_valid``
+keeps the same parity.
 
 In a slice with CTRL.HEAD = 0, a cycle in which ``rx_valid`` is 1 starts the
 cadence only if ``casc_in_valid`` was 0 in the cycle before. In a running chain
@@ -85,7 +93,8 @@ the upstream beats arrive every second cycle on the sample phase (section
 3.3), so a slice that is reset alone takes up the phase of its upstream
 neighbour even where ``rx_valid`` is also high between sample cycles. Before
 the upstream slice sends beats, the first ``rx_valid`` starts the cadence as
-above.
+above, so after a reset of the whole chain the phase of every slice comes from
+the parity of its own ``rx_valid``.
 
 Samples 4w to 4w+3 form word w of the delay line, which holds the latest 256
 words (1,024 samples).
@@ -148,7 +157,8 @@ Bits    Field         Meaning
 
 A record is accepted at the end of every cycle in which ``scat_valid`` and
 ``scat_ready`` are both 1. ``scat_ready`` comes from a register. It is 0 while
-the core is in reset or initializing, and while both table buffers are taken
+the core is in reset or initializing, from the second cycle of the reset on,
+and while both table buffers are taken
 (one waiting for or in the count and place passes of the sorter, the other
 holding a complete table). The sender may raise ``scat_valid`` at any time and
 must hold the record until it is accepted.
@@ -168,6 +178,17 @@ INCOMPLETE_COUNT adds one. The records that follow, up to and including the
 next record with ``scat_last``, are discarded too, because they are the rest of
 the interrupted table. The next table starts with the record after that. A strobe that arrives while
 those records are being discarded finds no table open and is not counted.
+
+From release 2.1, a core reset that finds a table open, or finds the rest of
+one being discarded, leaves the slice discarding in the same way after its
+initialization, up to and including the next record with ``scat_last``.
+INCOMPLETE_COUNT is cleared by the reset and does not count the table. A
+record accepted at the end of the reset's first cycle, while ``scat_ready`` is
+still 1, belongs to the table that the reset finds, so it is discarded with
+that table, and if it is the first record of a table, the rest of that table
+is discarded too. A core reset that sees the configuration side in reset too
+starts with no table open and nothing to discard (section 7.1). In release 2.0
+the records after a core reset always started a new table.
 
 A record accepted in the same cycle as a chirp strobe at the port counts as
 accepted before the strobe.
@@ -275,15 +296,34 @@ apart. After a core reset no set is active and every lane is idle.
 flip-flops, so it takes effect within four cycles after it falls and ends two
 or three cycles after it rises. While it acts, and during the initialization
 that follows, ``scat_ready`` and ``casc_out_valid`` are 0 and the sample input
-and cascade input are ignored.
+and cascade input are ignored. ``scat_ready`` falls one cycle after the reset
+takes effect, since it comes from a register (section 4.3 for a record
+accepted in that cycle).
 
 A core reset clears the active and waiting sets, discards both table buffers
-and any open table, stops the sorter, returns CTRL and CHAN_EN to their reset
-values and clears every counter. After it ends, an initialization of 256 cycles
-writes zero to every word of the counts memory and of both delay-line replicas.
-The first cycle after it is still ignored at the ports. From the cycle after
-that, in which ``scat_ready`` rises, records, samples and cascade beats count,
-and the sample cadence waits for ``rx_valid`` (section 3.1). The configuration side is not reset by ``rst_n``.
+and any open table, stops the sorter, clears CTRL.ENABLE, returns CHAN_EN to
+0xFF and clears every counter. What it does to CTRL.HEAD and to the rest of an
+open table depends on whether the core sees the configuration side in reset in
+any cycle in which its own reset acts. The table below gives both cases. In
+release 2.0 every core reset gave the outcome of the last column.
+
+==================================== ============================== ==============================
+State                                Core reset alone               Configuration side also in
+                                     (from release 2.1)             reset, as at power-up
+==================================== ============================== ==============================
+CTRL.HEAD                            kept                           0
+Open table or rest being discarded   rest discarded up to and       no table open, nothing
+                                     including the next             discarded
+                                     ``scat_last``
+                                     (section 4.3)
+==================================== ============================== ==============================
+
+After the reset ends, an initialization of 256 cycles writes zero to every word
+of the counts memory and of both delay-line replicas. The first cycle after it
+is still ignored at the ports. From the cycle after that, in which
+``scat_ready`` rises, records, samples and cascade beats count, and the sample
+cadence waits for ``rx_valid`` (section 3.1). The configuration side is not
+reset by ``rst_n``.
 
 7.2 Configuration reset (cfg_rst_n)
 -----------------------------------
@@ -320,6 +360,23 @@ executed. The core's reset state is seen by the
 configuration side for at least the 256 cycles of initialization, and the
 configuration side's for at least two ``cfg_clk`` cycles, which is long enough
 for each synchronizer to settle.
+
+7.4 Power-up
+------------
+
+From release 2.1, ``rst_n`` and ``cfg_rst_n`` must be asserted together at
+power-up, with both clocks running, and both must be low at the same time for
+at least five ``cfg_clk`` cycles. The core reset then sees the configuration
+side in reset, so it clears CTRL.HEAD and starts the table intake with no
+table open (section 7.1).
+
+The configuration side's reset reaches the core through two synchronizer
+flip-flops and one more register in the ``cfg_clk`` domain and two
+synchronizer flip-flops in the core. The core's registers therefore see it at
+most three ``cfg_clk`` cycles and three cycles after ``cfg_rst_n`` falls, and
+the core reset acts for at least one cycle after ``rst_n`` rises. The overlap
+needed is three ``cfg_clk`` cycles and two cycles, less than four ``cfg_clk``
+cycles, and the fifth is margin.
 
 8 Register port
 ===============
@@ -365,14 +422,14 @@ the core domain.
 ======= ================= ===== ======= =============================================
 Address Name              Side  Access  Fields (reset value)
 ======= ================= ===== ======= =============================================
-0x000   ID                cfg   RO      31:16 0xEC51, 15:8 version 0x01, 7:0 LANES
+0x000   ID                cfg   RO      31:16 0xEC51, 15:8 version, 7:0 LANES
 0x001   STATUS            cfg   RO/W1C  0 CORE_IN_RESET, 1 ACCESS_IN_RESET (W1C)
-0x002   CTRL              core  RW      0 ENABLE (0), 1 HEAD (0)
+0x002   CTRL              core  RW      0 ENABLE (0), 1 HEAD (0, section 7.1)
 0x003   CHAN_EN           core  RW      7:0 channel enables (0xFF)
 0x004   TABLE_CMD         core  WO      0 EMPTY: write 1 to make an empty finished set
 0x005   SCENE_STATUS      core  RO      0 set waiting, 1 sorter busy, 11:8 active
                                         taps, 24:16 records in the last table
-0x006   SORT_CYCLES       core  RO      11:0 T_sort of the last table sorted
+0x006   SORT_CYCLES       core  RO      11:0 T_sort of the last timed table (0)
 0x010   DROP_COUNT        core  RO/clr  15:0 dropped, rejected or evicted records
 0x011   OVERFLOW_COUNT    core  RO/clr  15:0 records beyond the 256th of a table
 0x012   INCOMPLETE_COUNT  core  RO/clr  15:0 tables closed by a strobe
@@ -381,10 +438,26 @@ Address Name              Side  Access  Fields (reset value)
 0x015   SATURATION_COUNT  core  RO/clr  15:0 limited output values
 ======= ================= ===== ======= =============================================
 
+From release 2.1 the version byte of ID gives the release, with the major
+number in bits 15:12 and the minor number in bits 11:8, so ID reads
+0xEC51_21_08. Releases 1.0 to 2.0 read 0x01 in this byte.
+
 A change of CTRL.ENABLE takes effect at an output word boundary within 16
 cycles of the write's arrival in the core; samples in that window may be
 rendered either way. CHAN_EN is read by the sorter when a record is selected. CTRL.HEAD is set
-before the sample cadence starts and is not changed while samples flow.
+before the sample cadence starts and is not changed while samples flow. From
+release 2.1 it keeps its value through a core reset of the slice alone, so a
+head slice that is reset alone resumes its beats after the initialization
+without a write (section 7.1).
+
+Apart from a core reset, SORT_CYCLES changes only at the end of a timed
+table's sort (section 4.4). A table that is sorted without being timed leaves
+it as it was.
+
+SCENE_STATUS[11:8] counts the taps of the active set, so it changes only at a
+tap switch (section 6) and at a core reset, which sets it to 0. While a strobe
+is held before the cadence starts it therefore reads 0, and it takes the size
+of the new set at that switch (w = 0).
 
 9 Requests that meet
 ====================
@@ -397,7 +470,10 @@ Case                                          Outcome
 ============================================= ===================================================
 record and strobe in the same cycle           the record counts as before the strobe
 scat_last and strobe in the same cycle        the table is complete and goes to the sorter
-strobe while the sorter runs                  old set stays, NOT_READY_COUNT adds one
+strobe while the sorter runs                  a waiting set (empty or sorted earlier) becomes
+                                              active (section 6), and the set in the sorter
+                                              waits for the next strobe. With none waiting
+                                              the old set stays and NOT_READY_COUNT adds one.
 two finished sets before one strobe           the newer one waits, REPLACED_COUNT adds one
 TABLE_CMD.EMPTY while the sorter runs         empty set waits; the sorted set replaces it
 TABLE_CMD.EMPTY in the cycle a sort finishes  the sorted set waits; the empty one counts as replaced

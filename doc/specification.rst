@@ -240,11 +240,13 @@ allocate and load the waiting set                   16
 total                                               1,808
 =================================================== ======
 
-The bound is 2,048 cycles. All 256 counts are cleared during every select pass,
-whatever the number of records, and by the initialization after every core
-reset. Each record's write-back comes before the next record's read, so records
-in one bin need no forwarding. A table of n records takes T_sort = 5n + 523
-cycles from its last record to the waiting set, 1,803 for 256 records.
+The bound is 2,048 cycles. The counts memory is cleared only by the
+initialization after a core reset, and each counts word carries the epoch bit
+of the table that wrote it, so a word of an older table reads as zero and no
+pass clears the memory (section 12). Each record's write-back comes before the
+next record's read, so records in one bin need no forwarding. A table of n
+records takes T_sort = 5n + 523 cycles from its last record to the waiting
+set, 1,803 for 256 records.
 
 6 Floorplan
 ===========
