@@ -216,12 +216,32 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
 ECO_SCRIPTS = $(MAKE) --no-print-directory SIGNOFF_CONFIG=$(ECO_CONFIG) SCRIPTS_DIR=$(ECO_DIR)/scripts \
                 SIGNOFF_REPORT=build/signoff/echo_slice-eco2/report.json
 
-.PHONY: eco-scan-shift eco-reset-sim eco-targets eco-targets-1250 eco-spares-check
+.PHONY: eco-scan-shift eco-reset-sim eco-reset-sim-bad eco-targets eco-targets-1250 eco-spares-check
 eco-scan-shift: $(ECO_FINAL_DEF)
 	$(ECO_SCRIPTS) scan-shift
 
+# The four-state reset also checks that the power-up, with both resets low
+# together, clears the two registers whose reset ECO 2 changed.
+ECO_RESET_ZERO := u_csr_port.ctrl_head u_scatter_ingest.draining
 eco-reset-sim: $(ECO_FINAL_DEF)
-	$(ECO_SCRIPTS) reset-sim
+	$(ECO_SCRIPTS) reset-sim RESET_ZERO="$(ECO_RESET_ZERO)"
+
+# The bad netlist has the configuration side's reset state cut from both
+# fixes (the inputs of their NAND gates tied to 1), so the power-up leaves
+# both registers unknown. Each must be caught.
+ECO_SPARES_TABLE := $(ECO_FLOW_DIR)/reports/13_eco2_spares.txt
+eco-reset-sim-bad: $(ECO_FINAL_DEF)
+	$(ECO_SCRIPTS) $(ECO_DIR)/scripts/layout.v $(ECO_DIR)/scripts/cells.sv
+	@python3 scripts/plant_fault.py tie-inputs $(ECO_DIR)/scripts/layout.v $(ECO_DIR)/scripts/reset_sim_bad.v \
+	  --pins $$(awk '$$5 == "reset_n" { print $$1 "/B" }' $(ECO_SPARES_TABLE))
+	@$(ECO_SCRIPTS) reset-sim RESET_ZERO="$(ECO_RESET_ZERO)" GATE_NETLIST=$(ECO_DIR)/scripts/reset_sim_bad.v \
+	  SCRIPTS_DIR=$(ECO_DIR)/scripts_bad > $(ECO_DIR)/reset_sim_bad.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|RESET SIM' $(ECO_DIR)/reset_sim_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the reset simulation passed a bad netlist"; exit 1; fi; \
+	  for name in $(ECO_RESET_ZERO); do \
+	    grep -q "^FAIL zero $$name " $(ECO_DIR)/reset_sim_bad.log || { echo "$$name not caught"; exit 1; }; \
+	  done; \
+	  echo "power-up without the configuration reset state caught (exit $$status)"
 
 eco-targets: $(ECO_FINAL_DEF)
 	$(ECO_SCRIPTS) targets

@@ -34,15 +34,29 @@ def cut_reset(text, pattern):
     return reconnect(text, {(flop, "D"): output})
 
 
+def tie_inputs(text, pins):
+    """Ties instance pins, given as INSTANCE/PIN, to 1."""
+    changes = {}
+    names = {name for _, _, _, name, _ in statements(text)}
+    for entry in pins:
+        instance, pin = entry.rsplit("/", 1)
+        if instance not in names:
+            sys.exit(f"no instance {instance}")
+        print(f"input tied to 1: {entry} (was {pins_of(text, instance)[pin]})")
+        changes[(instance, pin)] = "1'b1"
+    return reconnect(text, changes)
+
+
 def main():
     parser = argparse.ArgumentParser(description="planted faults in a copy of a netlist")
-    parser.add_argument("fault", choices=["swap-scan", "cut-reset"])
+    parser.add_argument("fault", choices=["swap-scan", "cut-reset", "tie-inputs"])
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--def", dest="layout", help="layout whose chains are traced, for swap-scan")
     parser.add_argument("--between", nargs=2, type=int, default=[2, 5], help="chains whose wires are swapped")
     parser.add_argument("--position", type=int, default=100, help="flop of each chain whose scan input moves")
     parser.add_argument("--register", default=r"u_scatter_ingest\.scat_ready\$.*", help="register to cut")
+    parser.add_argument("--pins", nargs="*", default=[], help="INSTANCE/PIN inputs to tie, for tie-inputs")
     args = parser.parse_args()
 
     with open(args.netlist) as netlist:
@@ -52,6 +66,8 @@ def main():
         if faults:
             sys.exit(f"the chains of {args.layout} are broken already: {faults[0]}")
         text = swap_scan(text, chains, *args.between, args.position)
+    elif args.fault == "tie-inputs":
+        text = tie_inputs(text, args.pins)
     else:
         text = cut_reset(text, args.register)
     with open(args.out, "w") as out:

@@ -82,9 +82,12 @@ scan-shift-bad: $(GATE_NETLIST) $(CELL_MODELS)
 # ------------------------------------------------------------------------------
 # Four-state reset
 # ------------------------------------------------------------------------------
+# RESET_ZERO names registers that must also read 0 once both resets have
+# acted, from the start with every register unknown.
 RESET_BENCH := tests/reset/reset_sim_tb.sv
+RESET_ZERO  ?=
 reset_sim   = python3 scripts/reset_sim.py --netlist $(1) --models $(GATE_MODELS) --bench $(RESET_BENCH) \
-                --out $(2) --sim '$(call sim_gates,$(2)/files.f,reset_sim_tb)'
+                --out $(2) $(if $(RESET_ZERO),--zero $(RESET_ZERO)) --sim '$(call sim_gates,$(2)/files.f,reset_sim_tb)'
 
 .PHONY: reset-sim reset-sim-bad
 reset-sim: $(GATE_NETLIST) $(CELL_MODELS)

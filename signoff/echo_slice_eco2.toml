@@ -19,14 +19,15 @@ sdc  = ["constraints/echo_slice.shift.sdc"]
 vars = { CLK_PERIOD_PS = "941" }
 
 # metal-only change of the 2.0 layout
-# The ECO moves spare cells' pins from their tie nets to the new logic, so the
-# spares' connections differ from the start while their places and masters
-# stay. Every other cell, the fill included, must be as it was.
+# The ECO moves spare cells' pins from their tie nets to the new logic, which
+# changes their connections, not their masters or places. base_layers compares
+# masters and places, so every cell, the spares and the fill included, must be
+# as it was. The sign-off command fails an except entry that matches no
+# change, so the spares are not listed under except.
 [frozen]
 start  = "build/flow/echo_slice.final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-except = ["spare*"]
-reason = "release 2.1 is the 2.0 layout rewired in metal: the spare cells that the fix takes change their connections, not their places"
+reason = "release 2.1 is the 2.0 layout rewired in metal, with the same cells in the same places, pins and outline"
 
 # size of the ECO
 # Three fixes of two to seven gates each, all on spare cells. The rerouted

@@ -149,6 +149,11 @@ module reset_sim_tb;
       failed++;
     end
 
+    // Registers that the reset must clear, when the run names them
+`ifdef RESET_SIM_ZERO
+`include "reset_zero.svh"
+`endif
+
     $display("INFO casc_out_data   unknown in %0d cycles after the reset acted, %0d of 256 bits at the end",
              data_unknown, unknown_bits(casc_out_data, 256));
     $display("INFO csr_rdata       unknown in %0d cfg_clk cycles after the reset acted, %0d of 32 bits at the end",
