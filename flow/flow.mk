@@ -394,7 +394,10 @@ $(FLOW_DIR)/5_global_place.sha $(FLOW_DIR)/8_cts.sha: flow/spares.tcl
 # A DEF holds no dont_touch, so each layout is also checked as a database.
 SPARES_TABLE  := $(FLOW_DIR)/spares_placed.txt
 SPARES_LINES  := '^(PASS|FAIL|SKIP|SPARES|Error)'
-spares_check   = SPARES_LAYOUT=$(1) SPARES_TABLE=$(2) SPARES_REFERENCE=$(3) \
+# SPARES_USED, the table of spares that a fix took, is given to the checks of
+# the final layout alone.
+SPARES_USED   ?=
+spares_check   = SPARES_LAYOUT=$(1) SPARES_TABLE=$(2) SPARES_REFERENCE=$(3) SPARES_USED=$(5) \
                    $(PNR_RUN) scripts/check_spares.tcl > $(4) 2>&1
 
 .PHONY: spares-check spares-check-bad spares-check-final
@@ -408,9 +411,9 @@ spares-check: $(PLACED_DEF)
 
 spares-check-final: $(FINAL_DEF) spares-check
 	@status=0; \
-	$(call spares_check,$(FINAL_DEF),,$(SPARES_TABLE),$(FLOW_DIR)/spares_check_final.log) || status=1; \
+	$(call spares_check,$(FINAL_DEF),,$(SPARES_TABLE),$(FLOW_DIR)/spares_check_final.log,$(SPARES_USED)) || status=1; \
 	grep -E $(SPARES_LINES) $(FLOW_DIR)/spares_check_final.log; \
-	$(call spares_check,$(FINAL_ODB),,,$(FLOW_DIR)/spares_check_final_odb.log) || status=1; \
+	$(call spares_check,$(FINAL_ODB),,,$(FLOW_DIR)/spares_check_final_odb.log,$(SPARES_USED)) || status=1; \
 	grep -E $(SPARES_LINES) $(FLOW_DIR)/spares_check_final_odb.log | grep -E 'dont_touch|^FAIL|^SPARES|^Error'; \
 	exit $$status
 
