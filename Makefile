@@ -65,7 +65,9 @@ signoff-2.0:
 # and the last line counts them.
 CI_STEPS := check-sine model-test bench bench-1250 sim bench-random-start survivors-formal \
             liberty-budget liberty-budget-1250 liberty-budget-bad signoff-function place \
-            spares-check spares-check-bad floorplan-check floorplan-check-bad equiv early
+            spares-check spares-check-bad floorplan-check floorplan-check-bad equiv early \
+            eco-model-test eco-bench eco-bench-1250 eco-bench-1250-cfg-9.2 eco-tests-on-2.0 eco-changes \
+            eco-signoff-function eco-liberty-budget eco-liberty-budget-1250
 
 .PHONY: ci
 ci:

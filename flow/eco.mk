@@ -197,6 +197,16 @@ eco-faults: $(ECO_FAULTS)
 # ------------------------------------------------------------------------------
 # Sign-off of 2.1
 # ------------------------------------------------------------------------------
+# The function checks need only the patched sources. CI runs them on every
+# landing, with the port budgets of the committed 2.1 views.
+.PHONY: eco-signoff-function eco-liberty-budget eco-liberty-budget-1250
+eco-signoff-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/eco2_function
+
+eco-liberty-budget eco-liberty-budget-1250: eco-%:
+	$(MAKE) --no-print-directory $* LIBERTY_DIR=handoff/2.1 SIGNOFF_CONFIG=$(ECO_CONFIG)
+
 .PHONY: eco-signoff-run eco-signoff-run-1250
 eco-signoff-run: $(ECO_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FAULTS)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -204,15 +214,20 @@ eco-signoff-run: $(ECO_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FAULTS)
 eco-signoff-run-1250: $(ECO_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_DESIGN_1250)
 	signoff run $(ECO_CONFIG_1250) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# In the make of the ECO's folder, the base flow's rules make these.
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 $(ECO_FINAL_DEF): $(ECO_FINAL_ODB)
 	@test -f $@ || { echo "$@ is missing"; exit 1; }
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
 	$(ECO_MAKE) gds
+endif
 
 # ------------------------------------------------------------------------------
 # Own scripts on the ECO layout
 # ------------------------------------------------------------------------------
+# The targets' global route items read the route of the 2.0 layout, which the
+# ECO stage only adds to: its incremental route must end with no violation.
 ECO_SCRIPTS = $(MAKE) --no-print-directory SIGNOFF_CONFIG=$(ECO_CONFIG) SCRIPTS_DIR=$(ECO_DIR)/scripts \
                 SIGNOFF_REPORT=build/signoff/echo_slice-eco2/report.json
 
@@ -247,8 +262,7 @@ eco-targets: $(ECO_FINAL_DEF)
 	$(ECO_SCRIPTS) targets
 
 eco-targets-1250: $(ECO_FINAL_DEF)
-	$(ECO_SCRIPTS) targets-1250 SIGNOFF_CONFIG_1250=$(ECO_CONFIG_1250) \
-	  SIGNOFF_REPORT_1250=build/signoff/echo_slice-eco2-1250/report.json
+	$(ECO_SCRIPTS) targets-1250 SIGNOFF_REPORT_1250=build/signoff/echo_slice-eco2-1250/report.json
 
 # The spare check of the ECO layout names the spares that the fix used and
 # finds every other one as it was placed.

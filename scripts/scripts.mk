@@ -116,8 +116,9 @@ targets: $(START_FACTS) $(LAYOUT_FACTS)
 	@$(call check_targets,$(OUTLINE),$(SIGNOFF_REPORT),$(ROUTE_LOG))
 
 # The same layout against the report of the 800 ps sign-off.
+SIGNOFF_REPORT_1250 ?= build/signoff/$(DESIGN_TOP)-1250/report.json
 targets-1250: $(START_FACTS) $(LAYOUT_FACTS)
-	@$(MAKE) --no-print-directory targets SIGNOFF_REPORT=build/signoff/$(DESIGN_TOP)-1250/report.json
+	@$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_REPORT_1250)
 
 # The bad case has the frozen outline made eight rows (2.16 um) taller, a copy
 # of the report with 12 um of signal wire on M8, and a copy of the global
