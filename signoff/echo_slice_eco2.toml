@@ -117,6 +117,8 @@ fails = "bench:run/test=cfg_reset,cfg_period_ns=10"
 patch = "eco/faults/table_rest_after_reset.patch"
 fails = "bench:run/test=reset_mid_table"
 
+# The chain bench runs only under make bench, as for the first fault.
 [[fault]]
-patch = "eco/faults/head_cleared_in_core_reset.patch"
-fails = "extra_bench:echo_chain_tb/test=head_reset"
+patch   = "eco/faults/head_cleared_in_core_reset.patch"
+command = "make -C build/eco2/src bench VERILATE_MAKE='make -s -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1'"
+says    = "chain test=head_reset: BENCH FAIL"
