@@ -827,3 +827,112 @@ supply pins, are unchanged. The timing views are written from the layout at
 constraints at both periods beside them. The block signs off at 941 ps and at
 800 ps, each under the same locked limits, whose period of ``clk`` is the
 longest allowed (finding G6).
+
+14 Release 2.1
+==============
+
+Release 2.1 fixes the findings H1 to H3 of the document "echo_slice design
+review" (section 5) as a change of the 2.0 layout in metal only. Every cell
+of 2.0 keeps its master, place and orientation, the fill included, and the
+new logic is made from the spare cells of section 13.6. The RTL, testbench,
+model and scripts of 2.0 stay as they are, so that make still rebuilds the
+2.0 database and ``make signoff-2.0`` signs it off. The RTL change and the
+testbench changes are patches in ``eco/``, which make applies to a copy of the
+sources in ``build/eco2/src``.
+
+14.1 RTL change
+---------------
+
+The table below lists the change. No flip-flop is added, and only five
+registers and no output port change their next state.
+
+======= ================ ==================================================================
+Finding Unit             Change
+======= ================ ==================================================================
+H1      scatter_ingest   In a core reset, ``draining`` takes the state of the table after
+                         the record in the port register: 1 if a table is open or its rest
+                         is being discarded, 0 if the record closes it. With the
+                         configuration side in reset too it is cleared, as in 2.0.
+H1      scatter_ingest   ``in_valid`` and ``in_last`` have no reset. ``scat_ready`` is
+                         still 1 in the first cycle of a core reset, so a record can be
+                         taken at the edge where the reset begins. The two registers keep
+                         it for one cycle, and the next state of ``draining`` counts it.
+                         From the second cycle ``scat_ready`` is 0, so ``in_valid`` is 0.
+H2      csr_port         CTRL.HEAD is cleared by a core reset only while the core sees
+                         the configuration side in reset (``config_down_sync``, brought
+                         out as ``cfg_in_reset``).
+H3      csr_port         ID's version byte reads 0x21.
+======= ================ ==================================================================
+
+The core tells a reset of its own domain alone from the power-up by the
+configuration side's reset state, which it already synchronizes for the
+register crossing. At power-up both resets must be low together for at least
+five ``cfg_clk`` cycles (document "echo_slice interface", section 7.4). The
+four-state reset simulation of the 2.1 netlist starts with both resets low and
+every register unknown, and checks that ``ctrl_head`` and ``draining`` read 0
+after both resets acted.
+
+14.2 Metal-only change
+----------------------
+
+The ECO runs in three steps.
+
+1. The patched RTL is synthesized as the base flow does. Its netlist is the
+   one that the equivalence check of 2.1 compares with the layout.
+2. The 2.0 RTL and the patched RTL are elaborated to single-bit gates with the
+   same front end, and every register bit, macro pin and output bit whose
+   logic cone differs is listed (``scripts/eco_changes.py``). A register is
+   named by its deepest alias, where it is declared, so that the new port
+   ``cfg_in_reset`` renames nothing. The list holds exactly ``draining``,
+   ``in_valid``, ``in_last``, ``ctrl_head`` and ``csr_rdata[13]``.
+3. The ECO stage (``flow/13_eco2.tcl``) opens the final database of 2.0. For
+   each listed register it builds the new next state from spare gates, whose
+   inputs it finds by query: a register's pin by the register's RTL name, the
+   register's present D net, and for H1 and H3 one net of the 2.0 netlist,
+   checked by its driver's master. It stops unless the registers that it
+   rewires are exactly those of the list. Each fix takes the free spares of
+   the group nearest to the cells that it joins, lifts ``dont_touch`` from
+   the spares and tie nets that it changes and sets it again, and moves the
+   register's D pin to the last gate. For ``in_valid`` and ``in_last`` the
+   input of the D gate that carries ``~core_rst``, traced back through the
+   reset's buffers and inverters to its synchronizer, moves to the nearest
+   group's tie-high net. The changed nets lose their wires and are routed
+   again, incrementally. The stage fails on a router violation, on a marker
+   of the design rule check, on an antenna violation and on any cell that was
+   added, removed, resized or moved. It writes the database, DEF, netlist
+   and SPEF, and make writes the GDS, views and picture from them as in the
+   base flow.
+
+Each fix gives the register's next state of the patched RTL in every state,
+reachable or not, so that the equivalence check proves it register by
+register. The ASAP7 flip-flops have only QN, so the synchronizer of ``rst_n``
+gives ``core_rst`` at its QN, and that of the configuration state
+``~cfg_in_reset``. AOI22 and OAI22 serve as NAND2 with one pair of inputs on
+the low tie. The table below gives the gates.
+
+====== ============================================================== ====================
+Fix    Next state in gates                                            Spares
+====== ============================================================== ====================
+H1     D' = D + core_rst & ~cfg_in_reset & ~(in_valid & in_last)      2 NOR2, 2 NAND2,
+       & ~(~draining & E), E = ~record_in & (open_count = 0),         AOI22, OAI22, INV
+       a net of the 2.0 netlist
+H1     ``in_valid``, ``in_last``: the ``~core_rst`` input of the D    none (tie net)
+       gate on the high tie
+H2     D' = D + core_rst & ~cfg_in_reset & ctrl_head                  NAND2, 2 NOR2, INV
+H3     D' = D + ID read, from the complement of the ID read's select  INV, NAND2
+       that bit 8 of ``csr_rdata`` already uses
+====== ============================================================== ====================
+
+14.3 Result
+-----------
+
+FIGURES
+
+14.4 For the next base
+----------------------
+
+The ID version is a constant of the read multiplexer, and H3 could be made
+only because bit 8 of an ID read already had a select of its own to borrow.
+The next base holds the version byte in eight tie cells, one per bit, whose
+outputs a metal-only change can strap to the other tie, so that any later
+version is a change of eight connections at most.
