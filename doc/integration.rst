@@ -32,7 +32,12 @@ the findings H1 and H2 of the document "echo_slice design review" (section 5).
 The chip gets the same pins, outline, port budgets and views as with 2.0, and
 the views are rebuilt from the changed layout.
 
-TBD: the LEF of 2.1 against that of 2.0 (run r27), to be filled in by the lead.
+The abstract of 2.1 is byte for byte that of 2.0. The Liberty views have the
+same pins and the same number of timing arcs (1,410 at each corner), and
+about a quarter of their table lines differ, mostly by 0.01 ps, after the
+block was extracted again. The port budgets read from the views of 2.1 are
+those of 2.0 at both periods (``make eco-liberty-budget``,
+``eco-liberty-budget-1250``). The views were rebuilt by the clean run r29.
 
 Apart from ID and from the outcome of a core reset of the slice alone, the
 block is cycle for cycle that of 2.0. ID reads 0xEC51_21_08, because its

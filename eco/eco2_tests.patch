@@ -1,12 +1,11 @@
 diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -67,7 +67,9 @@
+@@ -67,7 +67,8 @@
        "+test=core_reset",
        "+test=cfg_reset +cfg_period_ns=10",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
-+      "+test=random +seed=2",
 +      "+test=reset_mid_table",
 +      "+test=strobe_in_sort"
      ]
