@@ -29,18 +29,18 @@ signoff-lock:
 # Complete sign-off
 # ------------------------------------------------------------------------------
 # make signoff builds the 2.0 layout, applies ECO 2 to it and signs release 2.1
-# off at 941 ps and at 800 ps, one after the other. It then runs the project's
-# own scripts on the ECO layout: scan shift, four-state reset, targets at both
-# periods and the spare cells, which it names where the fix used them. Every
-# part runs, and any failure fails the target. RELEASE=1 applies the release
-# bars in place of recording.
+# off at 941 ps and at 800 ps, one after the other. It then prints the slack of
+# the changed registers and runs the project's own scripts on the ECO layout:
+# scan shift, four-state reset, targets at both periods and the spare cells,
+# which it names where the fix used them. Every part runs, and any failure
+# fails the target. RELEASE=1 applies the release bars in place of recording.
 .PHONY: signoff signoff-2.0
 signoff:
-	$(MAKE) --no-print-directory eco-gds eco-views eco-picture eco-faults $(ECO_NETLIST) $(ECO_DESIGN_1250)
+	$(MAKE) --no-print-directory eco-gds eco-views eco-picture eco-faults eco-figures $(ECO_NETLIST) $(ECO_DESIGN_1250)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-run-1250 || status=1; \
-	for step in eco-scan-shift eco-reset-sim eco-targets eco-targets-1250 eco-spares-check; do \
+	for step in eco-slack eco-scan-shift eco-reset-sim eco-targets eco-targets-1250 eco-spares-check; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

@@ -142,9 +142,15 @@ $(ECO_FIGURES): $(ECO_FINAL_ODB) $(ECO_BASE_DEF) scripts/eco_figures.py
 	python3 scripts/eco_figures.py --before $(ECO_BASE_DEF) --after $(ECO_FINAL_DEF) \
 	  --changes $(ECO_FLOW_DIR)/reports/13_eco2_spares.txt --out $@
 
-.PHONY: eco-figures
+.PHONY: eco-figures eco-slack
 eco-figures: $(ECO_FIGURES)
 	@cat $(ECO_FIGURES)
+
+# The sign-off slack of the changed registers at both periods, read from the
+# last sign-off run of each configuration.
+eco-slack: $(ECO_CHANGES)
+	@python3 scripts/eco_slack.py build/signoff/echo_slice-eco2 build/signoff/echo_slice-eco2-1250 \
+	  --changes $(ECO_CHANGES)
 
 # ------------------------------------------------------------------------------
 # GDS, views and picture of the ECO layout
