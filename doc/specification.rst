@@ -926,7 +926,47 @@ H3     D' = D + ID read, from the complement of the ID read's select  INV, NAND2
 14.3 Result
 -----------
 
-FIGURES
+The table below gives the spares that the stage took, the free group
+nearest to the cells that each fix joins (run r28, rebuilt byte for byte by
+the clean runs).
+
+====== ======= =================================== ==================================
+Fix    Group   Spares                              End point
+====== ======= =================================== ==================================
+H1     r4_c5   2 NOR2, 2 NAND2, AOI22, OAI22, INV  D of ``draining``
+H1     r4_c5   tie-high net                        ``~core_rst`` inputs of the D gates
+                                                   of ``in_valid`` and ``in_last``
+H2     r3_c2   NAND2, 2 NOR2, INV                  D of ``ctrl_head``
+H3     r4_c6   INV, NAND2                          D of ``csr_rdata[13]``
+====== ======= =================================== ==================================
+
+The 13 spares left 477 of 490 free, and every group keeps at least 7. The
+change rerouted 19 nets and added 13, 32 in all against a goal of at most
+200, and added 424.3 um of signal wire on M2 to M7, 164.0 um of it on M6.
+Most of the wire carries the outputs of the two reset synchronizers to
+groups r4_c5 and r3_c2, up to 114 um away along x and y. No cell was added, removed, resized or moved, the
+fill is that of 2.0, and the abstract is byte for byte that of 2.0.
+
+The table below gives the slack of the five registers in the sign-off of
+run r30. The worst setup slack of the block is that of 2.0 at both periods,
+at the scatterer stream's port registers.
+
+=========================== ============ ============ ==========
+Register                    Setup, SS,   Setup, SS,   Hold, FF
+                            941 ps       800 ps
+=========================== ============ ============ ==========
+``draining``                +281.5 ps    +140.5 ps    +51.1 ps
+``in_valid``                +170.5 ps    +29.5 ps     +27.1 ps
+``in_last``                 +186.0 ps    +45.0 ps     +25.4 ps
+``ctrl_head``               +201.0 ps    +60.0 ps     +63.3 ps
+``csr_rdata[13]``           +768.2 ps    +627.2 ps    +41.7 ps
+=========================== ============ ============ ==========
+
+A first version of H1 masked the ``scat_ready`` port with ``~core_rst``
+instead of keeping the record in ``in_valid`` and ``in_last``. The NOR2 in
+the output path missed the port's budget at 800 ps by 122.6 ps, since the
+reset synchronizer's output, loaded by the spares' wires, and a NOR2x1
+driving the output buffer took 292 ps together (run r28).
 
 14.4 For the next base
 ----------------------

@@ -4,9 +4,9 @@
    First make signoff of release 2.1 from a clean checkout
    ============================================================================
 
-==========================================================================
+============================================================================
 r29 First clean run of release 2.1: SIGNOFF FAIL on the number of bench runs
-==========================================================================
+============================================================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
 # echo_slice
 
-## Release 2.0
+## Release 2.1
 
 `echo_slice` is the echo synthesizer slice of a radar target simulator: one
 flat ASAP7 block with six SRAM macros, specified at 1.0625 GHz (941 ps) and
@@ -12,83 +12,236 @@ scene arrives on a record stream once per chirp, is sorted by range, and its
 strongest records take the lanes at the next chirp strobe. The chip chains
 eight slices.
 
-![routed layout of release 2.0](doc/layout.png)
+![routed layout of release 2.1, with the spare cells that ECO 2 used and the nets it changed in magenta](doc/layout_eco2.png)
 
-The spare cell groups are shown in `doc/layout_spares.png`.
+The picture is the layout of 2.1. The spare cells that ECO 2 used and the
+nets that it changed are drawn in magenta over the dimmed layout. The spare
+cell groups are shown in `doc/layout_spares.png`.
 
 ### What changed and why
 
-Release 2.0 is the next base of the slice (specification, section 13).
+Release 2.1 is the 2.0 layout with the same cells in the same places,
+rewired in metal only, to fix two faults that a review of the 2.0 RTL found
+(design review, section 5). The model did the same as the RTL in both, so
+the testbench could not see them.
 
-- **ECO 1 merged.** Release 1.1 carried the fixes of findings F1 to F4 as
-  copied cones in the 1.0 layout. The RTL of 1.1 is now the RTL in `rtl/`,
-  the testbench and model are those of 1.1, and the two faults that undo the
-  fixes of F1 and F2 are planted faults in `tests/faults` among the eight of
-  the main configuration. The patches of ECO 1 and its layout stage retired.
-  Releases 1.0 and 1.1 stay buildable from their commits (`make release-1.0`,
-  `make release-1.1`, and run r17 rebuilt 1.1 byte for byte).
-- **A 1.25 GHz grade.** One layout, built at 800 ps, signs off at 800 ps and
-  at the specification's 941 ps, with the same constraints, uncertainty and
-  absolute port budgets. The block is cycle for cycle that of 1.1: no stage
-  was added, and the latencies and the sort time are those of the model. 1.1
-  missed 800 ps by 103 ps. The time came from the existing stages: synthesis
-  at high effort, and the layout's repair no longer sizing for the `scan_en`
-  setup paths, which had stopped it early and had also cost 1.0 its 56 ps
-  between placement and the designed tree (run r19, and specification,
-  sections 13.2 and 13.3). No useful skew and no register move were needed.
-- **Hold repaired at its cause.** In 1.0 the stage on extracted wires added
-  903 hold buffers because the estimate before routing read hold about 6 ps
-  better than extraction. Hold is now repaired before routing to 12 ps, and
-  the stage on extracted wires adds 6% of the hold buffers in place of 26%
-  (specification, section 13.4).
-- **Spare cells.** 490 spare cells in 35 groups on a 7 x 5 grid, every
-  standard cell within 30 um of a group, inputs tied, outputs open, named
-  `spare_*`, with scan flip-flops clocked by the tree (specification, section
-  13.6). `make spares-check` and `make spares-check-final` check them.
-- **Grid below M9.** M7 straps under the M9 straps and wider M5 and M6 straps
-  keep the drop within the block's 1% share at the power of 800 ps
-  (specification, section 13.5). The M9 supply pins are those of 1.1.
-- **Same pins and outline.** The floorplan takes the die from the frozen
-  outline and every signal pin from a table of the 1.1 layout
-  (`flow/pins.txt`), and the main sign-off compares pins, pin order and
-  outline with the 1.1 layout, rebuilt from its commit.
+- **H1.** A core reset in mid-table turned the rest of that table into a new
+  scene, sorted and rendered without the records before the reset. A core
+  reset now leaves the slice discarding up to the next `scat_last`, as a
+  strobe does. A record taken at the reset's first edge, while `scat_ready`
+  is still 1, is counted with the table that it belongs to.
+- **H2.** A core reset of the head slice alone cleared CTRL.HEAD, so the
+  whole chain lost its beats until software wrote CTRL again, and a restart
+  on the wrong phase put every downstream slice off phase. CTRL.HEAD is now
+  kept through a core reset unless the configuration side is also in reset,
+  and the head's `rx_valid` must be 0 between sample cycles.
+- **H3.** ID reads version 0x21 (release 2.1), where 1.0 to 2.0 all read
+  0x01.
+- **H4, H5.** The documents follow the RTL on SORT_CYCLES, the counts
+  memory and a strobe while the sorter runs, and on SCENE_STATUS[11:8]
+  before the cadence starts, which the model now checks.
+- **G7.** The patched model's crossing window follows the `cfg_clk` period,
+  so the testbench and the 800 ps sign-off run `cfg_clk` at the chip's
+  10 ns.
 
-The plan was reviewed from the requirements and the plan alone before the
-layout changed (findings G1 to G9). A build of the spare cells and the first
-clean run found two more (G10, G11). The findings, their fixes and the runs
-that cover them are in the design review, section 4.
+The 2.0 RTL, testbench, model and scripts are unchanged, so make still
+rebuilds the 2.0 layout and `make signoff-2.0` signs it off. The RTL change
+and the test changes are patches in `eco/`, applied to a copy in
+`build/eco2/src`. The ECO stage (`flow/13_eco2.tcl`) works on the final 2.0
+database: it checks that the registers it rewires are exactly those whose
+logic the RTL change moved (five), builds their new next state from spare
+gates found by query, and routes only the changed nets again (specification,
+section 14). Every cell keeps its master, place and orientation. The new
+chip rules, the power-up overlap of both resets and the head's `rx_valid`,
+are in the integration notes (section 1.1).
 
 ### Status
 
-Release 2.0 is signed off at both grades. The clean run r22 (`make signoff`
-from a clean checkout of commit f6aaf30, beside the locked limits, with
-`--record`) built the layout and the 1.1 layout that the frozen check compares
-with, and ended in **SIGNOFF PASS** in both configurations:
-`signoff/echo_slice.toml` at 941 ps (31 checks passed, the lock, frozen pins,
-pin order and outline against 1.1, the rebuilt views and 8 of 8 planted
-faults among them) and `signoff/echo_slice_1250.toml` at 800 ps (28 checks
-passed, with its goal of a period of at most 0.800 ns). The project's scan
-shift, four-state reset and targets steps of that run stopped before running,
-since they read the layout's DEF from a file that 2.0 moved into an include.
-They were mended (commit 523cb77) and passed in the same clone on the same
-layout, and the spare-cell check passed in the run itself (run r22). The
-targets check's items on routing layers and overflow were added then, and
-their first logged pass is in the release run.
-
-The release run r23 (`make signoff RELEASE=1` from a clean checkout of
-commit 24432f4, which holds r22's record, beside the locked limits) rebuilt
-the same GDS and DEF byte for byte and ended in **SIGNOFF PASS** under the
-release bars in both configurations (32 and 29 checks passed, every recorded
-figure equal to r22's), and its scan shift, reset, targets and spare-cell
-steps passed. **The design, flow and record of release 2.0 are those of
-commit 24432f4.** The commits after it change only documents (this README,
-the integration notes, the design review's references, the report excerpt),
-run records and the spare-cell trial (`make spares-trial`), which reads the
-final layout and is not part of `make signoff`, so they rebuild the same
-layout. The figures below come from
-these runs.
+RUNSTATUS
 
 ### Targets and results
+
+Each figure comes from the clean run r30 (commit 4065fad): the 941 ps column
+from `signoff/echo_slice_eco2.toml`, the 800 ps column from
+`signoff/echo_slice_eco2_1250.toml`, on the same layout. A bound marked
+"sign-off bar" is the sign-off command's own bar.
+
+| Target | Bound | 941 ps | 800 ps |
+|---|---|---|---|
+| Setup at SS | slack at least 0 | +154.7 ps | +13.7 ps |
+| Setup at FF | slack at least 0 | +272.4 ps | +131.4 ps |
+| Hold at SS and FF | slack at least 0 | +28.5 ps, +8.9 ps | +28.5 ps, +8.9 ps |
+| Changed registers, worst setup at SS and hold at FF | slack at least 0 | +170.5 ps, +25.4 ps | +29.5 ps, +25.4 ps |
+| Table sorted and allocated | within 2,048 cycles of its last record | 1,803 | 1,803 |
+| Sample latency at minimum delay | at most 32 cycles | 26 | 26 |
+| Cascade latency | at most 4 cycles | 4 | 4 |
+| Cells | at most 100,000 | 47,647 placed, as 2.0 | same layout |
+| Cells added, removed, resized, moved | 0 each (goal of 2.1) | 0, 0, 0, 0 | same layout |
+| Nets rerouted | at most 200 (goal of 2.1) | 32 | same layout |
+| Outline, base layers, pins, pin order | frozen against 2.0 | equal | same layout |
+| Signal routing | M2 to M7, no violation | 295,946 um on M2 to M7, 0 router violations | same layout |
+| Static IR drop | at most 2% per rail, block's share 1% | 0.671% VDD (4.70 mV), 0.693% VSS (4.85 mV) | 0.760% VDD (5.32 mV), 0.775% VSS (5.42 mV) |
+| Power on the workload | | 52.7 mW (34.0 mW macros, estimate) | 59.3 mW (37.0 mW macros, estimate), `cfg_clk` at 10 ns |
+| Clock insertion, skew, slew | slew at most 60 ps | 217.1 ps mean at SS, skew 29.3 ps, slew 21.6 ps | same tree |
+| Port registers from the mean clock | sign-off bar: 5% of the period | 14.0 ps (bound 47.1) | 14.0 ps (bound 40.0) |
+| DRC | no class beyond a stock block's | 0 markers in the default draw and in each of seeds 1 to 4 (run r31) | 0 markers in the default draw |
+| LVS | clean | pass | pass |
+| Coverage | 90% of lines and branches (sign-off bar) | COVERAGE | COVERAGE |
+| Mutants | 85% of all, 70% in control (sign-off bar) | MUTANTS | MUTANTS |
+| Planted faults | each caught | 10 of 10 | not listed |
+| Bench at 800 ps | `cfg_clk` at the chip's 10 ns | | every run passes |
+| Scan shift, four-state reset | pass | 16 chains and 10,039 flip-flops shifted, control outputs known, `ctrl_head` and `draining` 0 after power-up | same netlist |
+
+### Release 2.0 against release 2.1
+
+The table below compares 2.0 (run r22) with 2.1 (run r30). At 800 ps the
+2.0 workload ran `cfg_clk` at 8.5 ns and that of 2.1 at 10 ns.
+
+| Figure | 2.0 (run r22) | 2.1 (run r30) |
+|---|---|---|
+| Setup WNS at 941 ps, SS and FF | +154.7 ps, +272.1 ps | +154.7 ps, +272.4 ps |
+| Setup WNS at 800 ps, SS and FF | +13.7 ps, +131.1 ps | +13.7 ps, +131.4 ps |
+| Hold WNS, SS and FF | +28.5 ps, +8.9 ps | +28.5 ps, +8.9 ps |
+| Cells placed | 47,647 | 47,647, none added, removed, resized or moved |
+| Spares used | none | 13 of 490 (4 NAND2, 4 NOR2, 3 INV, 1 AOI22, 1 OAI22) |
+| Nets rerouted | | 32 (19 changed and 13 new) |
+| Signal wire | 295,522 um | 295,946 um (+424 um) |
+| Power at 941 ps | 52.7 mW (macros 34.0 mW) | 52.7 mW (macros 34.0 mW) |
+| Power at 800 ps | 58.9 mW, `cfg_clk` at 8.5 ns | 59.3 mW, `cfg_clk` at 10 ns |
+| Drop at 941 ps, VDD and VSS | 0.671%, 0.694% | 0.671%, 0.693% |
+| Drop at 800 ps, VDD and VSS | 0.759%, 0.772% | 0.760%, 0.775% |
+| DRC stock markers, default draw | 131,465 | 131,142 |
+| ID | 0xEC51_01_08 | 0xEC51_21_08 |
+| Abstract (LEF) | | byte for byte that of 2.0 |
+
+### The change in figures
+
+The ECO stage (run r28, rebuilt byte for byte by runs r29 and r30) took
+these spares, each fix from the free group nearest to the cells that it
+joins:
+
+| Fix | Group | Spares | Rewired end point |
+|---|---|---|---|
+| H1 | r4_c5 | 2 NOR2, 2 NAND2, AOI22, OAI22, INV | D of `u_scatter_ingest.draining` |
+| H1 | r4_c5 (tie-high net) | none | the `~core_rst` inputs of the D gates of `in_valid` and `in_last` |
+| H2 | r3_c2 | NAND2, 2 NOR2, INV | D of `u_csr_port.ctrl_head` |
+| H3 | r4_c6 | INV, NAND2 | D of `u_csr_port.csr_rdata[13]` |
+
+The change rerouted 19 nets and added 13, and added 424.3 um of wire: 31.6 um
+on M2, 64.4 on M3, 57.4 on M4, 38.7 on M5, 164.0 on M6 and 68.3 on M7, with
+vias V1 to V6 (`make eco-figures`). Most of it carries the outputs of the
+two reset synchronizers to groups r4_c5 and r3_c2, up to 114 um away. The slack of the changed
+registers in sign-off (`make eco-slack`, run r30):
+
+| Register | Setup at SS, 941 ps | Setup at SS, 800 ps | Hold at FF |
+|---|---|---|---|
+| `u_scatter_ingest.draining` | +281.5 ps | +140.5 ps | +51.1 ps |
+| `u_scatter_ingest.in_valid` | +170.5 ps | +29.5 ps | +27.1 ps |
+| `u_scatter_ingest.in_last` | +186.0 ps | +45.0 ps | +25.4 ps |
+| `u_csr_port.ctrl_head` | +201.0 ps | +60.0 ps | +63.3 ps |
+| `u_csr_port.csr_rdata[13]` | +768.2 ps | +627.2 ps | +41.7 ps |
+
+### Closed
+
+- Findings H1 to H3 fixed in metal only on the 2.0 layout, with no cell
+  added, removed, resized or moved and the LEF byte for byte that of 2.0.
+  H4 and H5 closed in the documents and the model.
+- The new cases fail on the 2.0 RTL and pass on 2.1 (run r27, `make
+  eco-tests-on-2.0` in CI), and the faults that undo H1 and H2 are caught by
+  their cases, with the eight of 2.0 (10 of 10 in sign-off).
+- Finding G7: the bench runs at 800 ps with `cfg_clk` at 10 ns, and `make
+  eco-bench-1250-cfg-9.2` passes on 2.1, where `make bench-1250-cfg-9.2`
+  still shows the miss on 2.0.
+- Release 2.0 signed off again from this tree (run r26), with the GDS of run
+  r22.
+- The four-state reset checks that the power-up with both resets clears
+  `ctrl_head` and `draining`, and fails a netlist without the configuration
+  reset state.
+
+### Open
+
+- The sign-off command takes at most 12 runs of the main bench, so the
+  2.1 configurations list the two new slice runs in place of the second
+  random run (`+test=random +seed=2`). `make eco-bench`, `make eco-sim` and
+  CI still run it on 2.1. The first clean run of 2.1 (r29) failed on 13 runs.
+- The fixes of H1 and H2 tell a core reset alone from the power-up by the
+  configuration side's reset state. A configuration reset that overlaps a
+  core reset only in part has an outcome that depends on timing. The
+  interface states only the power-up rule (both resets low together for at
+  least five `cfg_clk` cycles), the model fails such a case as a misplaced
+  stimulus, and no run tries one.
+- The single-slice runs still drive `rx_valid` between sample cycles into a
+  running head slice, which the interface rules out from 2.1, and check that
+  the running cadence ignores it. Only the chain run head_reset keeps it at 0.
+- With the model's crossing margin forced back to 48 cycles, every run still
+  passed at 800 ps with `cfg_clk` at 10 ns, so no run places a register
+  access at the edge of the margin.
+- The ECO stage finds two nets of the 2.0 netlist by name (`_12627_` for H1
+  and `_12122_` for H3) and checks each by its driver's master. A 2.0 netlist
+  rebuilt with other names stops the stage rather than giving a wrong fix.
+- The targets check of 2.1 reads the global route of the 2.0 layout for its
+  overflow item. The ECO's incremental route is judged by its own check (no
+  router violation, no DRC marker, no antenna violation).
+- The kit's DRC deck runs on a sample of 57 of the die's 285 windows in each
+  draw. Five draws ran on the 2.1 layout (the default one in run r30 and
+  seeds 1 to 4 in run r31), each with 0 markers that sign-off judges. The
+  reports name no window, so the union of the draws is unknown. The stock
+  markers, which sign-off does not judge, are those of 2.0 in kind (about
+  131,000 in 13 to 15 rules, the rise over 1.1 all in the grid vias' AUX.2
+  rules, run r24).
+- The SRAM macros have a typical timing view only, and their power is the
+  stated per-macro figure, so every figure that rests on them (SRAM paths,
+  macro power, drop) is an estimate.
+- One control mutant survives the bench (`start_send` stuck at 1, a held
+  request that reloads every `cfg_clk` cycle). A proof shows that no output
+  can differ for a `cfg_clk` period of 10 to 13 `clk` periods (`make
+  survivors-formal`), and the mutant stays counted.
+- The four-state reset simulation passes with the fault of finding R6, which
+  only the core_reset run catches.
+- No test pattern beyond the scan shift was run, and there is no ATPG.
+- The probe that confirms TABLE_CMD.EMPTY meeting a sort's last cycle is
+  compiled only in the project's own bench builds.
+- The model does not check SCENE_STATUS[24:16] and SORT_CYCLES after a core
+  reset, as in 2.0.
+- The drop rests on the M8 straps lying astride the chip's bump rows
+  (specification, section 6).
+- At 800 ps the least setup margin is at the scatterer stream input: 13.7 ps
+  at SS in sign-off and 11.8 ps in the port budgets of the views, as in 2.0.
+  The registers behind it that 2.1 changed keep +29.5 ps (`in_valid`).
+- The margin of hold before routing (12 ps) sits at the edge of the
+  estimate's seen error (about 6 ps), so a new base can bring hold buffers
+  after routing again.
+- The ID version is a constant of the read multiplexer, and H3 could be made
+  in metal only because bit 8 of an ID read had a select to borrow. The next
+  base should hold the version byte in tie cells (specification, section
+  14.4).
+- `make release-1.0` was not run in this release, and `make release-1.1` was
+  last run in run r17.
+
+### Rebuilding
+
+From a clean checkout, with `build/` empty or a link to an empty folder:
+
+    make signoff              # 2.0 and its ECO to GDS, views, both sign-offs of 2.1 (recorded), own scripts
+    make signoff RELEASE=1    # the same with the release bars, compared with the record
+    make signoff-2.0          # release 2.0 from the same tree, with the 1.1 layout for its frozen pins
+    make release-1.1          # release 1.1 rebuilt from commit 1a4836e and signed off by its own make
+    make release-1.0          # release 1.0 rebuilt from commit c5f663c and signed off by its own make
+
+The flow is deterministic at a fixed thread count: a rebuild gives the same
+DEF and GDS byte for byte.
+
+## Release 2.0
+
+Release 2.0 (commit 24432f4) is the base that 2.1 changes. It merged ECO 1
+into the RTL, added the 1.25 GHz grade, repaired hold before routing, added
+490 spare cells in 35 groups and a stronger grid below M9, and kept the pins
+and outline of 1.1 (specification, section 13). It was signed off by the
+clean run r22 (commit f6aaf30) and the release run r23 (commit 24432f4), and
+again from the 2.1 tree by run r26 (commit 65fe415, the same GDS). Its views
+are in `handoff/2.0`. The figures below are those of run r22.
+
+### Targets and results of 2.0
 
 Each figure comes from the clean run r22 (commit f6aaf30): the 941 ps column
 from the main configuration, the 800 ps column from the second, on the same
@@ -147,79 +300,6 @@ added after routing fell from 903 to 251. The setup slack at 941 ps grew from
 +46.0 to +154.7 ps, and the worst end is now a port path, not a register path.
 
 
-### Closed
-
-- ECO 1 merged into the base, with its faults under `tests/faults`, and the
-  earlier releases rebuilt by make from their commits (1.1: run r17, byte for
-  byte that of run r14).
-- The 2.0 plan in the specification (section 13) and its review, findings G1
-  to G11, each with its fix and the run or test that covers it (design review,
-  section 4), but for G7, which stays open (below).
-- Release 2.0 signed off at 941 ps and at 800 ps from a clean checkout (run
-  r22) and under the release bars (run r23), with scan shift, four-state
-  reset, targets at both periods and the spare cells.
-- Timing at 800 ps and at 941 ps at SS and FF, hold repaired before routing,
-  the drop within the block's share at both periods, spare cells, the frozen
-  pins and outline, and the views of 2.0 in `handoff/2.0`.
-
-### Open
-
-- Finding G7: the locked testbench model leaves register answers open for 48
-  cycles around a core reset, which covers a `cfg_clk` period of at most 11.5
-  `clk` periods. At 800 ps the main testbench therefore runs `cfg_clk` at
-  8.5 ns, not at the 10 ns that the chip uses (12.5 periods). The chain
-  testbench runs at 10 ns against 800 ps, and the proof of the held request
-  covers 10 to 13 periods, but the main testbench's reset and table cases do
-  not run at the shipped ratio. `make bench-1250-cfg-9.2` is a listed miss:
-  its tables run fails at 9.2 ns, as the window predicts.
-- The kit's DRC deck runs on a sample of the die's windows (57 of 285 in a
-  draw). Five draws were run on the 2.0 layout, the default one in runs
-  r22 and r23 and seeds 1 to 4 in run r24, each with 0 markers that sign-off
-  judges. The sign-off reports name no window, so the union of the draws is
-  unknown.
-- The stock DRC markers, in rules that stock blocks break too and that
-  sign-off does not judge, rose from 46,725 on 1.1 to 131,465 on 2.0. The
-  whole rise lies in the via rules V4.M5 to V7.M8 AUX.2, on the vias of the
-  wider and added grid straps (run r24). They were left as they are.
-- The SRAM macros have a typical timing view only, and their power is the
-  stated per-macro figure, so every figure that rests on them (SRAM paths,
-  macro power, drop) is an estimate.
-- One control mutant survives the bench (`start_send` stuck at 1, a held
-  request that reloads every `cfg_clk` cycle). A proof shows that no output
-  can differ for a `cfg_clk` period of 10 to 13 `clk` periods (`make
-  survivors-formal`), and the mutant stays counted.
-- The four-state reset simulation passes with the fault of finding R6, which
-  only the core_reset run catches.
-- The spare cells are checked in place, and a trial fix joined six of them
-  to design nets in metal only with a clean route and no cell moved (`make
-  spares-trial`, run r25). No functional fix has been made with them, and
-  sign-off was not run on the trial.
-- No test pattern beyond the scan shift was run, and there is no ATPG.
-- The probe that confirms TABLE_CMD.EMPTY meeting a sort's last cycle is
-  compiled only in the project's own bench builds. Sign-off's runs sweep the
-  write without counting the hits.
-- The drop rests on the M8 straps lying astride the chip's bump rows
-  (specification, section 6).
-- At 800 ps the block's least setup margin is at the scatterer stream input,
-  whose absolute budget leaves it 13.7 ps at SS in sign-off and 11.8 ps in
-  the committed views' port budgets. Every other class keeps 38 ps or more
-  (integration notes, section 5).
-- The margin of hold before routing (12 ps) sits at the edge of the
-  estimate's seen error (about 6 ps), so a changed netlist can bring hold
-  buffers after routing again.
-
-### Rebuilding
-
-From a clean checkout, with `build/` empty or a link to an empty folder:
-
-    make signoff              # 2.0 to GDS, views, the 1.1 layout for the frozen pins, both sign-offs (recorded), own scripts
-    make signoff RELEASE=1    # the same with the release bars, compared with the record
-    make release-1.1          # release 1.1 rebuilt from commit 1a4836e and signed off by its own make
-    make release-1.0          # release 1.0 rebuilt from commit c5f663c and signed off by its own make
-
-The flow is deterministic at a fixed thread count: a rebuild gives the same
-DEF and GDS byte for byte.
-
 ## Release 1.1
 
 Release 1.1 (commit 1a4836e) is release 1.0 with ECO 1, which fixed
@@ -252,7 +332,11 @@ command's function checks (lock, design, bench, coverage and mutants), the
 flow through detailed placement with the spare cells and their check (and its
 planted bad case), the floorplan and scan check (and its planted bad case),
 the equivalence proof of the placed netlist against the RTL and the early
-sign-off on the placed DEF, and ends with a count of passed and failed steps.
+sign-off on the placed DEF. For release 2.1 it runs the patched model's test,
+the patched bench at 941 ps and at 800 ps with `cfg_clk` at 10 ns and 9.2 ns,
+the new cases on the 2.0 RTL (which must fail), the list of changed end
+points, the function checks of the 2.1 configuration and the port budgets of
+the 2.1 views. It ends with a count of passed and failed steps.
 `make help` lists the main targets.
 
 Tools needed on the path: the sign-off command `signoff`, which is the
@@ -270,10 +354,11 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `model/` | reference model and the generated sine table |
 | `tb/` | self-checking testbench, two-slice chain bench, behavioural macro models for own simulations |
 | `constraints/` | SDC for the modes `func` and `shift`, with the period of `clk` from `CLK_PERIOD_PS` |
-| `flow/` | layout flow, one Tcl script per stage, driven by `flow/flow.mk`, the pin table of 1.1, and `flow/releases.mk`, which rebuilds earlier releases |
-| `handoff/` | committed hand-off views (LEF and Liberty at SS, TT and FF) of 1.0, 1.1 and 2.0 |
+| `flow/` | layout flow, one Tcl script per stage, driven by `flow/flow.mk`, the pin table of 1.1, `flow/releases.mk`, which rebuilds earlier releases, and `flow/eco.mk` with `flow/13_eco2.tcl`, the ECO of 2.1 |
+| `handoff/` | committed hand-off views (LEF and Liberty at SS, TT and FF) of 1.0, 1.1, 2.0 and 2.1 |
+| `eco/` | ECO 2 (release 2.1): the RTL patch, the model and testbench patch, and the two planted faults of 2.1 |
 | `scripts/` | sine-table generator, floorplan, spare-cell and targets checks, scan shift and reset simulations, port budgets, pin table, hold-buffer count, speed-grade design file |
-| `signoff/` | sign-off configurations at 941 ps (`echo_slice.toml`) and 800 ps (`echo_slice_1250.toml`), their common part, locked limits, report excerpt, frozen outline |
+| `signoff/` | sign-off configurations of 2.1 at 941 ps (`echo_slice_eco2.toml`) and 800 ps (`echo_slice_eco2_1250.toml`), of 2.0 (`echo_slice.toml`, `echo_slice_1250.toml`), their common part and layout files, locked limits, report excerpt, frozen outline |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
 | `runs/` | run table, the recorded sign-off figures, and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
