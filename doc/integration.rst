@@ -39,6 +39,20 @@ block was extracted again. The port budgets read from the views of 2.1 are
 those of 2.0 at both periods (``make eco-liberty-budget``,
 ``eco-liberty-budget-1250``). The views were rebuilt by the clean run r29.
 
+The table below gives the figures of 2.1 that differ from those of 2.0 in the
+sections below, from the clean run r30. Every other figure of this document
+is that of 2.0 and holds for 2.1.
+
+============================== ===================== =====================
+Figure                         941 ps                800 ps
+============================== ===================== =====================
+Setup WNS at FF                +272.4 ps             +131.4 ps
+Power on the workload          52.7 mW               59.3 mW, ``cfg_clk``
+                                                     at 10 ns
+Drop, VDD                      0.671% (4.70 mV)      0.760% (5.32 mV)
+Drop, VSS                      0.693% (4.85 mV)      0.775% (5.42 mV)
+============================== ===================== =====================
+
 Apart from ID and from the outcome of a core reset of the slice alone, the
 block is cycle for cycle that of 2.0. ID reads 0xEC51_21_08, because its
 version byte now gives the release, where 2.0 and earlier read 0x01

@@ -31,3 +31,35 @@ echo_slice-1250,setup_slack_ns,0.013664
 echo_slice-1250,synth_cells,39780
 echo_slice-1250,timed_endpoints,42040
 echo_slice-1250,wire_length_um,295522
+echo_slice-eco2,bench_cascade_latency_cycles,4
+echo_slice-eco2,bench_sample_latency_cycles,26
+echo_slice-eco2,bench_sort_cycles,1803
+echo_slice-eco2,cell_area_um2,7485.14
+echo_slice-eco2,core_area_um2,25443.8
+echo_slice-eco2,die_area_um2,26851.9
+echo_slice-eco2,excepted_endpoints,680
+echo_slice-eco2,exceptions,8
+echo_slice-eco2,hold_slack_ns,0.008868
+echo_slice-eco2,max_delays_ns,0.941
+echo_slice-eco2,period_ns,0.941
+echo_slice-eco2,power_mw,52.6718
+echo_slice-eco2,setup_slack_ns,0.15469
+echo_slice-eco2,synth_cells,39007
+echo_slice-eco2,timed_endpoints,42040
+echo_slice-eco2,wire_length_um,295946
+echo_slice-eco2-1250,bench_cascade_latency_cycles,4
+echo_slice-eco2-1250,bench_sample_latency_cycles,26
+echo_slice-eco2-1250,bench_sort_cycles,1803
+echo_slice-eco2-1250,cell_area_um2,7485.14
+echo_slice-eco2-1250,core_area_um2,25443.8
+echo_slice-eco2-1250,die_area_um2,26851.9
+echo_slice-eco2-1250,excepted_endpoints,680
+echo_slice-eco2-1250,exceptions,8
+echo_slice-eco2-1250,hold_slack_ns,0.008868
+echo_slice-eco2-1250,max_delays_ns,0.8
+echo_slice-eco2-1250,period_ns,0.8
+echo_slice-eco2-1250,power_mw,59.3226
+echo_slice-eco2-1250,setup_slack_ns,0.01369
+echo_slice-eco2-1250,synth_cells,39007
+echo_slice-eco2-1250,timed_endpoints,42040
+echo_slice-eco2-1250,wire_length_um,295946
