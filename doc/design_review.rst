@@ -237,7 +237,9 @@ H1   high     A 100-record table streams in, its strongest record is   A core re
               then sends 31 to 100 with scat_last. They are sorted as  scat_last. A core reset that sees the            (power-up)
               a complete table of 70 records, and the next strobe      configuration side in reset too, as at power-up,
               renders it without record 10. The reset cleared          starts it idle (interface, sections 4.3 and
-              INCOMPLETE_COUNT, so nothing shows it.                   7.1).
+              INCOMPLETE_COUNT, so nothing shows it.                   7.1). A record taken at the reset's first
+                                                                       edge, while scat_ready is still 1, counts with
+                                                                       its table (specification, section 14.1).
 H2   high     Slices 0 (head) and 1 render, the head's rx_valid is     CTRL.HEAD is kept through a core reset unless    chain bench run head_reset
               high in some cycles between sample cycles, and rst_n of  the configuration side is in reset too, so the   (head reset alone in
               slice 0 pulses. CTRL.HEAD returns to 0, so no beat       head's beats resume after its initialization.    mid-traffic); fault
