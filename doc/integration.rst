@@ -28,7 +28,7 @@ and Liberty files are marked as views of 2.0.
 ---------------
 
 Release 2.1 is the layout of 2.0 rewired in metal only, with spare cells, to fix
-the findings H1 and H2 of the document "echo_slice design review" (section 5).
+the findings H1 to H3 of the document "echo_slice design review" (section 5).
 The chip gets the same pins, outline, port budgets and views as with 2.0, and
 the views are rebuilt from the changed layout.
 

@@ -882,8 +882,8 @@ The ECO runs in three steps.
 2. The 2.0 RTL and the patched RTL are elaborated to single-bit gates with the
    same front end, and every register bit, macro pin and output bit whose
    logic cone differs is listed (``scripts/eco_changes.py``). A register is
-   named by its deepest alias, where it is declared, so that the new port
-   ``cfg_in_reset`` renames nothing. The list holds exactly ``draining``,
+   named by its deepest alias, the first in alphabetical order among aliases
+   of equal depth, so that the new port ``cfg_in_reset`` renames nothing. The list holds exactly ``draining``,
    ``in_valid``, ``in_last``, ``ctrl_head`` and ``csr_rdata[13]``.
 3. The ECO stage (``flow/13_eco2.tcl``) opens the final database of 2.0. For
    each listed register it builds the new next state from spare gates, whose
@@ -966,7 +966,8 @@ A first version of H1 masked the ``scat_ready`` port with ``~core_rst``
 instead of keeping the record in ``in_valid`` and ``in_last``. The NOR2 in
 the output path missed the port's budget at 800 ps by 122.6 ps, since the
 reset synchronizer's output, loaded by the spares' wires, and a NOR2x1
-driving the output buffer took 292 ps together (run r28).
+driving the output buffer took 292 ps together (run r28, from a report
+that was not kept).
 
 14.4 For the next base
 ----------------------

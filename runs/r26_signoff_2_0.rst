@@ -16,14 +16,15 @@ layout files of the sign-off configuration into an include of their own
 (``signoff/echo_slice.files.toml``), was cloned into ``/work/r26/src`` and
 ``make signoff-2.0 SIGNOFF_JOBS=6`` ran there with ``--record``. The clone's
 ``build/`` was a copy of the working build, whose stages make found up to
-date by their content hashes, so the run rebuilt the views and the picture
-and then signed off. The main configuration took about 21 minutes and the
-second about 24.
+date by their content hashes, so the run wrote the GDS, the views and the
+picture again and then signed off. The main configuration took about 28
+minutes and the second about 24.
 
 The clone stood one folder too deep to lie beside the locked files, so the
 lock check of this run had nothing to compare and was not applicable. The
 lock was checked on its own from the working tree at the same commit
-(``signoff run signoff/echo_slice.toml --only lock``): 3 of 3 items passed.
+(``signoff run signoff/echo_slice.toml --only lock --out
+build/signoff/lock20``): 3 of 3 items passed.
 
 2 Result
 ========

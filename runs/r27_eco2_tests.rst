@@ -40,8 +40,8 @@ strobe_in_sort   FAIL             PASS     ID read ec510108, expected ec512108
 
 strobe_in_sort fails on 2.0 only on the ID version: the 2.0 RTL already
 commits a waiting set at a strobe during a sort, so finding H4 was a fault of
-the documents. On the 2.0 RTL every slice run fails on the ID read, and
-core_reset also on H1, since its reset lands in mid-table; the two chain runs
+the documents. On the 2.0 RTL every slice run but reset_mid_table fails on the
+ID read, and core_reset also on H1, since its reset lands in mid-table; the two chain runs
 with seeds pass there.
 
 On the 2.1 RTL all 16 runs passed in each of ``make bench``, ``make

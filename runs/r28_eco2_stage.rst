@@ -15,7 +15,8 @@ The ECO stage (``flow/13_eco2.tcl``) was run by hand in the working build on
 the final 2.0 database of run r26's tree, first with the fixes of H1 to H3 as
 three groups of gates, then, after the change below, through make (``make
 eco eco-gds eco-views eco-picture``) at commit 54505d2's flow. A trial
-sign-off of the logic checks ran on the first layout::
+sign-off of the logic checks ran on the final layout of the working build,
+with the synthesis of the final RTL patch::
 
    signoff run signoff/echo_slice_eco2.toml --only equiv,rtl,structure,frozen,goals,crossings
 
@@ -29,14 +30,16 @@ first record of a table, the rest again became a table (H1 in a window of one
 cycle); if it was the last, the next whole table was discarded.
 
 Masking the port with ``~core_rst`` took a NOR2 spare into the path of
-``scat_ready``. The stage routed it clean, but the output port missed its
-budget at 800 ps by 122.6 ps at SS, since the reset synchronizer's QN, now
-loaded by the spares' long wires, took 185.5 ps and the NOR2 another 106.5 ps.
-That fix was dropped. In its place ``in_valid`` and ``in_last`` lost their
+``scat_ready``. The stage routed it clean, but its setup report showed the
+output port missing its budget at 800 ps by 122.6 ps at SS, since the reset
+synchronizer's QN, now loaded by the spares' long wires, took 185.5 ps and
+the NOR2 another 106.5 ps. The figures were read from that report, which a
+later run of the stage in the same folder replaced, so no copy is kept. That
+fix was dropped. In its place ``in_valid`` and ``in_last`` lost their
 reset, so that they hold the record for one cycle and the reset's decision
 counts it. In the layout the ``~core_rst`` input of each register's D gate
 moves to a tie-high net, and no gate is added to any path. The slack of the
-two registers' paths is that of 2.0.
+two registers' paths stays within 0.3 ps of 2.0's.
 
 3 Result
 ========
@@ -58,13 +61,14 @@ The final stage in the working build:
 was added, on M2 to M7. The stage took about 15 seconds. Its GDS (SHA-256
 5e348cff5248033a...) is the one that the DRC draws of run r31 read.
 
-The trial sign-off of the first layout passed equiv (the layout equal to the
-synthesis of the patched RTL), rtl, structure and crossings. frozen failed on
+The trial sign-off passed equiv (the layout equal to the synthesis of the
+patched RTL), rtl, structure and crossings. frozen failed on
 one item: ``frozen.except names that match no change: spare*``. base_layers
 compares masters and places, which the spares keep, so an except entry for
 them matches nothing, and the sign-off command fails such an entry. The
-configuration no longer lists it. goals had no bench figures, since the bench
-was not run.
+configuration no longer lists it. goals ended in an error on four figures
+that only a whole run measures (the bench's latencies and sort time and the
+die area).
 
 The four-state reset simulation of the ECO layout, with the new check that
 ``ctrl_head`` and ``draining`` read 0 after the power-up, passed. Its bad

@@ -17,7 +17,7 @@ an empty ``build/``, and ``make signoff SIGNOFF_JOBS=8`` ran there with
 the ECO stage, the GDS, views and picture of the ECO layout, and ran both
 configurations of 2.1 and the project's steps. The ECO layout came out byte
 for byte that of the working build of run r28 (GDS 5e348cff5248033a..., DEF
-and picture equal). The run took 51 minutes.
+and picture equal). The run took 49 minutes.
 
 2 Result
 ========

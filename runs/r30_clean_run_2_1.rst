@@ -15,11 +15,12 @@ r30 Clean run of release 2.1: SIGNOFF PASS at 941 ps and at 800 ps
 Commit 4065fad was cloned beside the locked limits into ``/work/r30``, with
 an empty ``build/``, and ``make signoff SIGNOFF_JOBS=8`` ran there with
 ``--record``. It synthesized the 2.0 RTL and built the 2.0 layout, made the
-patched copy, synthesized it, listed the changed end points, ran the ECO
-stage on the final 2.0 database and wrote the GDS, views and picture of the
-ECO layout, in about 3 minutes for the layouts and 5 for the views. It then
-ran ``signoff/echo_slice_eco2.toml`` (941 ps, about 26 minutes with the
-planted faults) and ``signoff/echo_slice_eco2_1250.toml`` (800 ps, about
+patched copy, listed the changed end points, ran the ECO stage on the final
+2.0 database, wrote the GDS, views and picture of the ECO layout, and
+synthesized the patched RTL last, in about 3 minutes for the two layouts and
+5 minutes in all before sign-off. It then ran
+``signoff/echo_slice_eco2.toml`` (941 ps, about 24 minutes with the planted
+faults) and ``signoff/echo_slice_eco2_1250.toml`` (800 ps, about
 18 minutes), printed the slack of the changed registers, and ran the scan
 shift, the four-state reset, the targets at both periods and the spare
 check on the ECO layout. The whole run took 48 minutes.

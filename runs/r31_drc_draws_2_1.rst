@@ -19,7 +19,8 @@ byte for byte::
 
    signoff run signoff/echo_slice_eco2.toml --only drc --seed N -j 3 --out build/drc21/seedN
 
-for N from 1 to 4, two at a time, beside run r29 and run r30.
+for N from 1 to 4, two at a time, the first pair before run r29 and the
+second beside it.
 
 2 Result
 ========

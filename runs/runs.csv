@@ -31,7 +31,7 @@ r24,signoff,,,,,0,,"four further draws of the DRC deck (seeds 1 to 4, 57 of 285 
 r25,eco,0.0243,0.0,0.0057,0,0,,"trial metal-only fix on the layout of r22 (make spares-trial): six spare pins in groups r0_c0, r2_c3 and r4_c6 moved from tie nets to design nets, 9 nets rerouted with 0 violations, no cell added, removed, resized or moved; hold 5.7 ps at the trial's own spare flop; the bad trial with one moved cell failed"
 r26,signoff,0.0137,0.0,0.0089,0,0,,"make signoff-2.0 in a clone of 65fe415 (the 2.1 tree) with the working build's stages, --record: SIGNOFF PASS at 941 ps (30 passed) and 800 ps (27 passed), lock not applicable in that clone and passed on its own; scan shift, reset, targets and spares passed; GDS and DEF byte for byte those of r22, record unchanged"
 r27,bench,,,,,,,"cases of ECO 2: reset_mid_table, chain head_reset and strobe_in_sort fail on the 2.0 RTL and pass on the patched RTL; 16 of 16 runs pass on 2.1 at 941 ps, at 800 ps with cfg_clk at 10 ns and 9.2 ns, and in the four-state simulator; faults of H1 and H2 and the eight of 2.0 caught"
-r28,eco,,,,0,0,,"ECO stage in the working build: 13 spares in groups r4_c5, r3_c2 and r4_c6, 19 nets rerouted and 13 new, 424.3 um of wire, no cell changed; port masking of scat_ready missed its budget by 122.6 ps at 800 ps and was replaced by two reset inputs on a tie net; trial sign-off equiv, rtl, structure and crossings pass, frozen failed on an except entry that matched nothing"
+r28,eco,,,,0,0,,"ECO stage in the working build: 13 spares in groups r4_c5, r3_c2 and r4_c6, 19 nets rerouted and 13 new, 424.3 um of wire, no cell changed; port masking of scat_ready missed its budget by 122.6 ps at 800 ps (report not kept) and was replaced by two reset inputs on a tie net; trial sign-off on the final layout: equiv, rtl, structure and crossings pass, frozen failed on an except entry that matched nothing"
 r29,signoff,0.0137,0.0,0.0089,0,0,,"first make signoff of 2.1 from a clean checkout of 54505d2: SIGNOFF FAIL in both configurations on the design check alone (13 bench runs, at most 12); every other check passed, faults 10 of 10, 32 nets rerouted, no cell changed; ECO layout byte for byte that of r28"
 r30,signoff,0.0137,0.0,0.0089,0,0,,"make signoff of 2.1 from a clean checkout of 4065fad beside the locked limits, --record: SIGNOFF PASS at 941 ps (31 passed, faults 10 of 10, 0 cells changed, 32 nets rerouted; setup +154.7 ps) and at 800 ps (28 passed, cfg_clk at 10 ns; setup +13.7 ps); scan shift, reset with ctrl_head and draining, targets and spares passed; 59.3 mW and drop 0.775% at 800 ps"
 r31,signoff,,,,,0,,"four further draws of the DRC deck (seeds 1 to 4, 57 of 285 windows each) on the 2.1 layout (GDS 5e348cff..., that of r28 to r30): 0 markers beyond stock rules in each; 130,159 to 132,608 stock markers, 5 to 12 more than the same seeds on 2.0; union of windows unknown"

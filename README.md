@@ -21,9 +21,9 @@ cell groups are shown in `doc/layout_spares.png`.
 ### What changed and why
 
 Release 2.1 is the 2.0 layout with the same cells in the same places,
-rewired in metal only, to fix two faults that a review of the 2.0 RTL found
-(design review, section 5). The model did the same as the RTL in both, so
-the testbench could not see them.
+rewired in metal only, to fix findings H1 to H3 of a review of the 2.0 RTL
+(design review, section 5). H1 and H2 are faults that a user can reach. The
+model did the same as the RTL in both, so the testbench could not see them.
 
 - **H1.** A core reset in mid-table turned the rest of that table into a new
   scene, sorted and rendered without the records before the reset. A core
@@ -92,7 +92,7 @@ from `signoff/echo_slice_eco2.toml`, the 800 ps column from
 | Table sorted and allocated | within 2,048 cycles of its last record | 1,803 | 1,803 |
 | Sample latency at minimum delay | at most 32 cycles | 26 | 26 |
 | Cascade latency | at most 4 cycles | 4 | 4 |
-| Cells | at most 100,000 | 47,647 placed, as 2.0 | same layout |
+| Cells | about 50,000 planned, at most 100,000 | 38,990 in the synthesis of the patched RTL (sign-off's size check), 47,647 placed, as 2.0 | same layout |
 | Cells added, removed, resized, moved | 0 each (goal of 2.1) | 0, 0, 0, 0 | same layout |
 | Nets rerouted | at most 200 (goal of 2.1) | 32 | same layout |
 | Outline, base layers, pins, pin order | frozen against 2.0 | equal | same layout |
@@ -213,8 +213,9 @@ registers in sign-off (`make eco-slack`, run r30):
   request that reloads every `cfg_clk` cycle). A proof shows that no output
   can differ for a `cfg_clk` period of 10 to 13 `clk` periods (`make
   survivors-formal`), and the mutant stays counted.
-- The four-state reset simulation passes with the fault of finding R6, which
-  only the core_reset run catches.
+- The four-state reset simulation passes with the fault of finding R6. The
+  bench catches it (six runs on 2.1), and sign-off names the core_reset run
+  for it.
 - No test pattern beyond the scan shift was run, and there is no ATPG.
 - The probe that confirms TABLE_CMD.EMPTY meeting a sort's last cycle is
   compiled only in the project's own bench builds.
