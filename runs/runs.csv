@@ -35,3 +35,4 @@ r28,eco,,,,0,0,,"ECO stage in the working build: 13 spares in groups r4_c5, r3_c
 r29,signoff,0.0137,0.0,0.0089,0,0,,"first make signoff of 2.1 from a clean checkout of 54505d2: SIGNOFF FAIL in both configurations on the design check alone (13 bench runs, at most 12); every other check passed, faults 10 of 10, 32 nets rerouted, no cell changed; ECO layout byte for byte that of r28"
 r30,signoff,0.0137,0.0,0.0089,0,0,,"make signoff of 2.1 from a clean checkout of 4065fad beside the locked limits, --record: SIGNOFF PASS at 941 ps (31 passed, faults 10 of 10, 0 cells changed, 32 nets rerouted; setup +154.7 ps) and at 800 ps (28 passed, cfg_clk at 10 ns; setup +13.7 ps); scan shift, reset with ctrl_head and draining, targets and spares passed; 59.3 mW and drop 0.775% at 800 ps"
 r31,signoff,,,,,0,,"four further draws of the DRC deck (seeds 1 to 4, 57 of 285 windows each) on the 2.1 layout (GDS 5e348cff..., that of r28 to r30): 0 markers beyond stock rules in each; 130,159 to 132,608 stock markers, 5 to 12 more than the same seeds on 2.0; union of windows unknown"
+r32,signoff,0.0137,0.0,0.0089,0,0,,"release run: make signoff RELEASE=1 from a clean checkout of 96f0155 beside the locked limits; SIGNOFF PASS at 941 ps (32 passed, faults 10 of 10, record 18 of 18) and at 800 ps (29 passed, record 18 of 18); scan shift, reset with ctrl_head and draining, targets and spares passed; ECO GDS byte for byte that of r28 to r30"

@@ -73,8 +73,16 @@ power-up, the targets at both periods and the spare check, which named the
 r29 had failed only on the number of bench runs (13, where sign-off takes
 12).
 
-The release run under the release bars follows from the commit that holds
-run r30's record.
+The release run r32 (`make signoff RELEASE=1` from a clean checkout of
+commit 96f0155, which holds r30's record, beside the locked limits) rebuilt
+the same ECO layout byte for byte and ended in **SIGNOFF PASS** under the
+release bars in both configurations (32 and 29 checks passed, every recorded
+figure within its bound in each), and its scan shift, reset, targets and
+spare steps passed. **The design, flow and record of release 2.1 are those of
+commit 96f0155.** The commits after it change only documents and run
+records. Release 2.0 was signed off again from this tree by `make
+signoff-2.0` (run r26), with the GDS of run r22. CI (`make ci`, 27 steps)
+passed on 96f0155 in a clean clone in 19 minutes.
 
 ### Targets and results
 
@@ -200,8 +208,8 @@ registers in sign-off (`make eco-slack`, run r30):
   overflow item. The ECO's incremental route is judged by its own check (no
   router violation, no DRC marker, no antenna violation).
 - The kit's DRC deck runs on a sample of 57 of the die's 285 windows in each
-  draw. Five draws ran on the 2.1 layout (the default one in run r30 and
-  seeds 1 to 4 in run r31), each with 0 markers that sign-off judges. The
+  draw. Five draws ran on the 2.1 layout (the default one in runs r30 and
+  r32 and seeds 1 to 4 in run r31), each with 0 markers that sign-off judges. The
   reports name no window, so the union of the draws is unknown. The stock
   markers, which sign-off does not judge, are those of 2.0 in kind (about
   131,000 in 13 to 15 rules, the rise over 1.1 all in the grid vias' AUX.2
