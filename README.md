@@ -14,8 +14,10 @@ eight slices.
 
 ![routed layout of release 2.1, with the spare cells that ECO 2 used and the nets it changed in magenta](doc/layout_eco2.png)
 
-The picture is the layout of 2.1. The spare cells that ECO 2 used and the
-nets that it changed are drawn in magenta over the dimmed layout. The spare
+The picture is the layout of 2.1, drawn by `make eco-picture` in run r28
+and again, byte for byte, in runs r30 and r32. The spare cells that ECO 2
+used and the nets that it changed are drawn in magenta over the dimmed
+layout. The spare
 cell groups are shown in `doc/layout_spares.png`.
 
 ### What changed and why
