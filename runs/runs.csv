@@ -36,3 +36,4 @@ r29,signoff,0.0137,0.0,0.0089,0,0,,"first make signoff of 2.1 from a clean check
 r30,signoff,0.0137,0.0,0.0089,0,0,,"make signoff of 2.1 from a clean checkout of 4065fad beside the locked limits, --record: SIGNOFF PASS at 941 ps (31 passed, faults 10 of 10, 0 cells changed, 32 nets rerouted; setup +154.7 ps) and at 800 ps (28 passed, cfg_clk at 10 ns; setup +13.7 ps); scan shift, reset with ctrl_head and draining, targets and spares passed; 59.3 mW and drop 0.775% at 800 ps"
 r31,signoff,,,,,0,,"four further draws of the DRC deck (seeds 1 to 4, 57 of 285 windows each) on the 2.1 layout (GDS 5e348cff..., that of r28 to r30): 0 markers beyond stock rules in each; 130,159 to 132,608 stock markers, 5 to 12 more than the same seeds on 2.0; union of windows unknown"
 r32,signoff,0.0137,0.0,0.0089,0,0,,"release run: make signoff RELEASE=1 from a clean checkout of 96f0155 beside the locked limits; SIGNOFF PASS at 941 ps (32 passed, faults 10 of 10, record 18 of 18) and at 800 ps (29 passed, record 18 of 18); scan shift, reset with ctrl_head and draining, targets and spares passed; ECO GDS byte for byte that of r28 to r30"
+r33,signoff,0.0463,0.0,0.0096,0,0,,"make release-1.0 from a clone of 0ced648: commit c5f663c rebuilt and signed off by its own make, SIGNOFF PASS (29 passed, rebuilt 4 of 4 against handoff/1.0, faults 6 of 6), scan shift and reset passed; figures those of r09"

@@ -243,8 +243,8 @@ registers in sign-off (`make eco-slack`, run r30):
   in metal only because bit 8 of an ID read had a select to borrow. The next
   base should hold the version byte in tie cells (specification, section
   14.4).
-- `make release-1.0` was not run in this release, and `make release-1.1` was
-  last run in run r17.
+- `make release-1.1` was last run in run r17. `make release-1.0` ran in run
+  r33 and signed 1.0 off again, with its views equal to `handoff/1.0`.
 
 ### Rebuilding
 
@@ -337,14 +337,15 @@ r16 (commit b770084): setup +46.0 ps at SS, hold +9.6 ps at FF, drop 0.940%
 and 0.908%, 51.9 mW, 47,115 cells. Its views are in `handoff/1.1`. `make
 release-1.1` rebuilds it. Run r17 ran it from commit 248caf1 and ended in
 SIGNOFF PASS with a GDS byte for byte that of r14, and it was not run again
-on the later commits. `make release-1.0` was not run in this release.
+on the later commits. Its 1.1 layout alone is rebuilt by `make signoff-2.0`,
+for the frozen pins of 2.0 (run r26).
 
 ## Release 1.0
 
 Release 1.0 (commit c5f663c) was signed off by the release run r11
-from commit 60c085c, with the figures of run r09: setup +46.3 ps at SS, hold
-+9.6 ps at FF, drop 0.979% and 0.947%, 56.2 mW, 46,637 cells. Its views are
-in `handoff/1.0`.
+from commit 60c085c, and again by `make release-1.0` in run r33, with the
+figures of run r09: setup +46.3 ps at SS, hold +9.6 ps at FF, drop 0.979%
+and 0.947%, 56.2 mW, 46,637 cells. Its views are in `handoff/1.0`.
 
 ## Building and testing
 
