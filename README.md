@@ -337,8 +337,8 @@ r16 (commit b770084): setup +46.0 ps at SS, hold +9.6 ps at FF, drop 0.940%
 and 0.908%, 51.9 mW, 47,115 cells. Its views are in `handoff/1.1`. `make
 release-1.1` rebuilds it. Run r17 ran it from commit 248caf1 and ended in
 SIGNOFF PASS with a GDS byte for byte that of r14, and it was not run again
-on the later commits. Its 1.1 layout alone is rebuilt by `make signoff-2.0`,
-for the frozen pins of 2.0 (run r26).
+on the later commits. `make signoff-2.0` builds its layout alone, which
+the frozen check of 2.0 compares pins and outline with.
 
 ## Release 1.0
 
