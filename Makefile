@@ -105,3 +105,5 @@ help:
 	@echo "make signoff-2.0   the complete sign-off of release 2.0 from the same tree"
 	@echo "make release-1.0, release-1.1   rebuild and sign off an earlier release from"
 	@echo "                   its commit, in build/release-1.0 or build/release-1.1"
+	@echo "make release-2.0, release-2.1   the same for 2.0 and 2.1, then check the lock"
+	@echo "                   for the clone and compare its GDS with the released one"
