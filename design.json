@@ -9,6 +9,7 @@
     "rtl/sram_256x32.sv",
     "rtl/quarter_sine.sv",
     "rtl/core_reset.sv",
+    "rtl/id_version.sv",
     "rtl/csr_port.sv",
     "rtl/sample_in.sv",
     "rtl/delay_line.sv",
@@ -20,7 +21,9 @@
     "rtl/tap_alloc.sv",
     "rtl/echo_slice.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

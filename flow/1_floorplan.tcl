@@ -278,5 +278,21 @@ if {[file exists $frozen_pins]} {
   place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -min_distance 2 -min_distance_in_tracks
 }
 
+# ------------------------------------------------------------------------------
+# ID version cells
+# ------------------------------------------------------------------------------
+# The eight tie cells of the ID version stay as they are through every later
+# stage, so that a metal-only release can re-strap a bit (specification,
+# section 14.4).
+set version_cells 0
+foreach inst [$block getInsts] {
+  if {[string match "*u_id_version.g_bit*u_tie" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr version_cells
+  }
+}
+if {$version_cells != 8} { utl::error FLW 14 "$version_cells ID version cells found, where there are 8" }
+puts "\[stage\] $version_cells ID version cells marked dont_touch"
+
 report_stage 1_floorplan
 save_stage 1_floorplan

@@ -11,6 +11,7 @@ module core_reset (
   input  logic       scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic       core_rst,
+  output logic       core_rst_next,
   output logic       init_busy,
   output logic [7:0] init_addr
 );
@@ -25,7 +26,17 @@ module core_reset (
     .q   (rst_n_sync)
   );
 
-  assign core_rst = ~rst_n_sync;
+  // A third stage drives core_rst, so that core_rst_next is the value that
+  // core_rst takes at the next edge. Ports that must refuse every transfer
+  // while the logic behind them is in reset clear their ready from it, so
+  // that ready is already 0 in the first cycle of the reset (interface,
+  // section 4.2). The reset acts at the third clock edge that samples rst_n
+  // low, and ends at the third that samples it high.
+  assign core_rst_next = ~rst_n_sync;
+
+  always_ff @(posedge clk) begin
+    core_rst <= core_rst_next;
+  end
 
   // initialization counter
   always_ff @(posedge clk) begin

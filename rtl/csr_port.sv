@@ -23,6 +23,7 @@ module csr_port
   output logic [31:0]          csr_rdata,
   output logic                 ctrl_enable,
   output logic                 ctrl_head,
+  output logic                 cfg_in_reset,
   output logic [CHANNELS-1:0]  chan_en,
   output logic                 empty_cmd,
   input  logic                 drop_event,
@@ -57,6 +58,15 @@ module csr_port
   localparam logic [9:0] ADDR_SATURATION_COUNT = 10'h015;
 
   localparam int COUNTERS = 6;
+
+  // ID version: the release, major number in the high nibble and minor in
+  // the low one, from one tie cell a bit (id_version.sv). Releases 1.0 to
+  // 2.0 read 0x01 and 2.1 reads 0x21.
+  logic [7:0] id_version_bits;
+
+  id_version u_id_version (
+    .version (id_version_bits)
+  );
 
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -213,7 +223,7 @@ module csr_port
 
   always_comb begin
     case (csr_addr)
-      ADDR_ID:     local_data = {16'hEC51, 8'h01, 8'(LANES)};
+      ADDR_ID:     local_data = {16'hEC51, id_version_bits, 8'(LANES)};
       ADDR_STATUS: local_data = {30'd0, access_in_reset, core_down_sync};
       default:     local_data = 32'd0;
     endcase
@@ -304,6 +314,11 @@ module csr_port
 
   assign core_open = ~(core_rst | init_busy | config_down_sync);
 
+  // The core's view of the configuration side's reset. A core reset clears
+  // CTRL.HEAD and discards an open table's remainder only as it finds the
+  // configuration side up (interface, section 7.1).
+  assign cfg_in_reset = config_down_sync;
+
   // request from the configuration side
   sync_bit u_sync_request (
     .clk (clk),
@@ -365,10 +380,15 @@ module csr_port
   end
 
   // control and channel enables
+  // CTRL.HEAD keeps its value through a core reset of the slice alone, so that
+  // the head's beats resume after its initialization without a write. It is
+  // cleared when the configuration side is in reset too, as at power-up.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ctrl_enable <= 1'b0;
-      ctrl_head   <= 1'b0;
+      if (cfg_in_reset) begin
+        ctrl_head <= 1'b0;
+      end
     end
     else if (write_command & (held_address == ADDR_CTRL)) begin
       ctrl_enable <= held_data[0];

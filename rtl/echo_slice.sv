@@ -48,16 +48,18 @@ module echo_slice
   // ==========================================================================
 
   logic       core_rst;
+  logic       core_rst_next;
   logic       init_busy;
   logic [7:0] init_addr;
 
   core_reset u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .core_rst  (core_rst),
-    .init_busy (init_busy),
-    .init_addr (init_addr)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .core_rst      (core_rst),
+    .core_rst_next (core_rst_next),
+    .init_busy     (init_busy),
+    .init_addr     (init_addr)
   );
 
   // ==========================================================================
@@ -66,6 +68,7 @@ module echo_slice
 
   logic                 ctrl_enable;
   logic                 ctrl_head;
+  logic                 cfg_in_reset;
   logic [CHANNELS-1:0]  chan_en;
   logic                 empty_cmd;
   logic                 drop_event;
@@ -95,6 +98,7 @@ module echo_slice
     .csr_rdata        (csr_rdata),
     .ctrl_enable      (ctrl_enable),
     .ctrl_head        (ctrl_head),
+    .cfg_in_reset     (cfg_in_reset),
     .chan_en          (chan_en),
     .empty_cmd        (empty_cmd),
     .drop_event       (drop_event),
@@ -178,7 +182,9 @@ module echo_slice
   scatter_ingest u_scatter_ingest (
     .clk              (clk),
     .core_rst         (core_rst),
+    .core_rst_next    (core_rst_next),
     .init_busy        (init_busy),
+    .cfg_in_reset     (cfg_in_reset),
     .scan_en          (scan_en),
     .scat_valid       (scat_valid),
     .scat_last        (scat_last),

@@ -8,7 +8,9 @@ module scatter_ingest
 (
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        core_rst_next,
   input  logic        init_busy,
+  input  logic        cfg_in_reset,
   // No register group here is wide and idle enough to gate.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
@@ -40,6 +42,11 @@ module scatter_ingest
   logic        in_last;
   logic [63:0] in_data;
 
+  // scat_ready is 0 in every cycle of a core reset (buffer ownership below),
+  // so no record is taken while the logic behind the port is in reset. A
+  // record taken in the cycle before the reset acts is in these registers in
+  // its first cycle, where the reset's discard of an open table counts it
+  // (table closing below).
   always_ff @(posedge clk) begin
     if (core_rst) begin
       strobe   <= 1'b0;
@@ -89,10 +96,19 @@ module scatter_ingest
   assign open_after  = record_in ? ~in_last : (open_count != 9'd0);
   assign incomplete  = strobe & open_after;
 
+  // A core reset that finds a table open, or its remainder being discarded,
+  // leaves the ingest discarding up to the next scat_last, as a strobe does.
+  // With the configuration side also in reset, as at power-up, it starts idle.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       open_count <= 9'd0;
-      draining   <= 1'b0;
+      if (cfg_in_reset) begin
+        draining <= 1'b0;
+      end else if (!draining) begin
+        draining <= open_after;
+      end else if (in_valid && in_last) begin
+        draining <= 1'b0;
+      end
     end else begin
       if (closing || incomplete) begin
         open_count <= 9'd0;
@@ -170,7 +186,6 @@ module scatter_ingest
       hold_valid  <= 1'b0;
       hold_last   <= 1'b0;
       hold_buffer <= 1'b0;
-      scat_ready  <= 1'b0;
     end else begin
       complete <= complete_next;
       sorting  <= sorting_next;
@@ -194,6 +209,15 @@ module scatter_ingest
         hold_valid <= 1'b0;
       end
 
+    end
+  end
+
+  // Ready falls at the edge where core_rst rises, and stays 0 through the
+  // reset and the initialization after it.
+  always_ff @(posedge clk) begin
+    if (core_rst || core_rst_next) begin
+      scat_ready <= 1'b0;
+    end else begin
       scat_ready <= ~init_busy & ~(&taken_next);
     end
   end
