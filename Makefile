@@ -6,7 +6,6 @@
 
 include flow/flow.mk
 include flow/releases.mk
-include flow/eco.mk
 include tb/bench.mk
 include scripts/scripts.mk
 
@@ -28,32 +27,20 @@ signoff-lock:
 # ------------------------------------------------------------------------------
 # Complete sign-off
 # ------------------------------------------------------------------------------
-# make signoff builds the 2.0 layout, applies ECO 2 to it and signs release 2.1
-# off at 941 ps and at 800 ps, one after the other. It then prints the slack of
-# the changed registers and runs the project's own scripts on the ECO layout:
-# scan shift, four-state reset, targets at both periods and the spare cells,
-# which it names where the fix used them. Every part runs, and any failure
-# fails the target. RELEASE=1 applies the release bars in place of recording.
-.PHONY: signoff signoff-2.0
+# make signoff builds this tree's layout, the 1.1 layout that its frozen check
+# compares with, and signs it off at 941 ps and at 800 ps, one after the
+# other. It then runs the project's own scripts on the final layout: scan
+# shift, four-state reset, targets at both periods, the spare cells and the ID
+# version cells. Every
+# part runs, and any failure fails the target. Releases 2.0 and 2.1 are signed
+# off from their own commits by make release-2.0 and make release-2.1.
+.PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory eco-gds eco-views eco-picture eco-faults eco-figures $(ECO_NETLIST) $(ECO_DESIGN_1250)
-	@status=0; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run-1250 || status=1; \
-	for step in eco-slack eco-scan-shift eco-reset-sim eco-targets eco-targets-1250 eco-spares-check; do \
-	  $(MAKE) --no-print-directory $$step || status=1; \
-	done; \
-	exit $$status
-
-# make signoff-2.0 signs release 2.0 off from the same tree: its layout, the
-# 1.1 layout that its frozen check compares with, both sign-offs and its own
-# scripts.
-signoff-2.0:
 	$(MAKE) --no-print-directory gds views picture-routed $(FROZEN_START) $(DESIGN_1250)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-run-1250 || status=1; \
-	for step in scan-shift reset-sim targets targets-1250 spares-check-final; do \
+	for step in scan-shift reset-sim targets targets-1250 spares-check-final version-cells; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -65,9 +52,9 @@ signoff-2.0:
 # and the last line counts them.
 CI_STEPS := check-sine model-test bench bench-1250 sim bench-random-start survivors-formal \
             liberty-budget liberty-budget-1250 liberty-budget-bad signoff-function place \
-            spares-check spares-check-bad floorplan-check floorplan-check-bad equiv early \
-            eco-model-test eco-bench eco-bench-1250 eco-bench-1250-cfg-9.2 eco-tests-on-2.0 eco-changes \
-            eco-signoff-function eco-liberty-budget eco-liberty-budget-1250
+            spares-check spares-check-bad version-cells-placed version-cells-bad \
+            floorplan-check floorplan-check-bad equiv early \
+            bench-1250-cfg-9.2 cases-on-2.1
 
 .PHONY: ci
 ci:
@@ -88,7 +75,7 @@ help:
 	@echo "make ci            what CI runs: function sign-off with mutants, chain bench,"
 	@echo "                   flow through placement, floorplan check, equivalence, early sign-off"
 	@echo "make bench         the testbench runs in Verilator (make sim: the same in the simulator)"
-	@echo "make bench-1250    the same runs with clk at 800 ps and cfg_clk at 8.5 ns"
+	@echo "make bench-1250    the same runs with clk at 800 ps and cfg_clk at 10 ns"
 	@echo "make bench-random-start, sim-random-start   runs from random register starts"
 	@echo "make survivors-formal   the proof behind the surviving control mutant"
 	@echo "make liberty-budget     port budgets read from the committed timing views"
@@ -96,13 +83,9 @@ help:
 	@echo "make place         synthesis and layout through detailed placement, spare cells included"
 	@echo "make spares-check  the spare groups of the placed layout (spares-check-final: of the final one)"
 	@echo "make spares-trial  a trial metal-only fix with six spare pins on the final layout"
-	@echo "make eco-bench, eco-bench-1250, eco-sim   the bench of release 2.1 (patched copy);"
-	@echo "                   at 800 ps it runs cfg_clk at 10 ns"
-	@echo "make eco-tests-on-2.0   the new cases of 2.1 on the 2.0 RTL, which must fail"
-	@echo "make eco           the metal-only ECO of 2.1 on the final 2.0 layout"
-	@echo "make signoff       2.0 and its ECO to GDS, and the complete sign-off of 2.1, recorded"
-	@echo "                   (RELEASE=1: the release bars)"
-	@echo "make signoff-2.0   the complete sign-off of release 2.0 from the same tree"
+	@echo "make cases-on-2.1  the base's K1 and K2 cases on the RTL of release 2.1, where they must fail"
+	@echo "make signoff       this tree's layout to GDS and its complete sign-off at 941 and 800 ps"
+	@echo "                   (RECORD=1: record the figures; RELEASE=1: the release bars)"
 	@echo "make release-1.0, release-1.1   rebuild and sign off an earlier release from"
 	@echo "                   its commit, in build/release-1.0 or build/release-1.1"
 	@echo "make release-2.0, release-2.1   the same for 2.0 and 2.1, then check the lock"

@@ -24,7 +24,28 @@ second configuration, ``echo_slice-1250``. The views that run r22 rebuilt are
 equal to the committed views of 2.0, and figures read from the committed LEF
 and Liberty files are marked as views of 2.0.
 
-1.1 Release 2.1
+1.1 Next base
+-------------
+
+The RTL of the next base, release 3.0, holds the function of 2.1 with two
+changes that the chip sees. Release 2.1 is still the block that the chip
+takes, and its figures below hold until 3.0 is released.
+
+- The core reset acts one cycle later than in 2.1, from the second clock edge
+  after the first edge that samples ``rst_n`` low, and ends at the second edge
+  after the first edge that samples it high. ``scat_ready`` is 0 in every cycle
+  in which the reset acts, so no record is accepted while the logic behind the
+  port is in reset (interface, sections 4.2 and 7.1). The power-up rule of
+  section 1.2 is unchanged.
+- A CTRL write that the register port answers with ACCESS_IN_RESET during a
+  core reset may still have set CTRL.HEAD. The master writes CTRL again once
+  STATUS.CORE_IN_RESET reads 0, as it must anyway to set CTRL.ENABLE
+  (interface, section 8.1). This holds for 2.1 as well.
+- ID reads 0xEC51_30_08. The version byte comes from eight tie cells, one per
+  bit, so that a later metal-only release can give a new version by moving
+  the bits' nets (specification, section 15).
+
+1.2 Release 2.1
 ---------------
 
 Release 2.1 is the layout of 2.0 rewired in metal only, with spare cells, to fix
@@ -86,7 +107,7 @@ release 1.1 and the last two come with 2.1.
   clocks running, and both stay low at the same time for at least five
   ``cfg_clk`` cycles (interface, section 7.4).
 
-1.2 Release 2.0
+1.3 Release 2.0
 ---------------
 
 Release 2.0 carries the fixes of ECO 1 in its RTL and has a layout of its own,
@@ -168,11 +189,11 @@ are off the scan chains until a fix stitches one in. A trial fix on the
 final layout joined six spare pins to design nets in metal only, with a
 clean route and no cell moved (``make spares-trial``, run r25).
 
-Release 2.0 needs the first three rules of section 1.1, which came with
+Release 2.0 needs the first three rules of section 1.2, which came with
 release 1.1. In 2.0 a core reset of the head slice alone clears CTRL.HEAD and
 stops or dephases the whole chain (finding H2).
 
-1.3 Release 1.1
+1.4 Release 1.1
 ---------------
 
 Release 1.1 is release 1.0 with ECO 1, which fixes the findings F1 to F4 of
@@ -264,7 +285,7 @@ and the block synchronizes every value that crosses between them. Both
 resets are active low and asynchronous at the pin, and each is synchronized
 inside the block in its own domain. ``cfg_rst_n`` must stay low for at least
 three ``cfg_clk`` cycles. From release 2.1 both resets are asserted together
-at power-up (section 1.1).
+at power-up (section 1.2).
 
 The table below gives the clock arrival at the block's flip-flops from the
 clock pin, as sign-off timed it in run r22. The skew is the spread of these

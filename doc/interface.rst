@@ -156,9 +156,9 @@ Bits    Field         Meaning
 --------------------
 
 A record is accepted at the end of every cycle in which ``scat_valid`` and
-``scat_ready`` are both 1. ``scat_ready`` comes from a register. It is 0 while
-the core is in reset or initializing, from the second cycle of the reset on,
-and while both table buffers are taken
+``scat_ready`` are both 1. ``scat_ready`` comes from a register. It is 0 in
+every cycle in which the core reset acts and during the initialization after
+it, and while both table buffers are taken
 (one waiting for or in the count and place passes of the sorter, the other
 holding a complete table). The sender may raise ``scat_valid`` at any time and
 must hold the record until it is accepted.
@@ -182,13 +182,17 @@ those records are being discarded finds no table open and is not counted.
 From release 2.1, a core reset that finds a table open, or finds the rest of
 one being discarded, leaves the slice discarding in the same way after its
 initialization, up to and including the next record with ``scat_last``.
-INCOMPLETE_COUNT is cleared by the reset and does not count the table. A
-record accepted at the end of the reset's first cycle, while ``scat_ready`` is
-still 1, belongs to the table that the reset finds, so it is discarded with
-that table, and if it is the first record of a table, the rest of that table
-is discarded too. A core reset that sees the configuration side in reset too
-starts with no table open and nothing to discard (section 7.1). In release 2.0
-the records after a core reset always started a new table.
+INCOMPLETE_COUNT is cleared by the reset and does not count the table. The
+last record that can be accepted before a reset is the one accepted at the
+end of the cycle before the reset acts. It belongs to the table that the
+reset finds, so it is discarded with that table, and if it is the first record
+of a table without ``scat_last``, the rest of that table is discarded too. No
+record is accepted in a cycle in which the reset acts. A core reset that sees
+the configuration side in reset too starts with no table open and nothing to
+discard (section 7.1). In release 2.0 the records after a core reset always
+started a new table. In release 2.1 ``scat_ready`` was still 1 in the reset's
+first cycle, and a record accepted there was handled as the last one before
+the reset is now.
 
 A record accepted in the same cycle as a chirp strobe at the port counts as
 accepted before the strobe.
@@ -292,13 +296,18 @@ apart. After a core reset no set is active and every lane is idle.
 7.1 Core reset (rst_n)
 ----------------------
 
-``rst_n`` is asynchronous at the pin and is synchronized in the core by two
-flip-flops, so it takes effect within four cycles after it falls and ends two
-or three cycles after it rises. While it acts, and during the initialization
-that follows, ``scat_ready`` and ``casc_out_valid`` are 0 and the sample input
-and cascade input are ignored. ``scat_ready`` falls one cycle after the reset
-takes effect, since it comes from a register (section 4.3 for a record
-accepted in that cycle).
+``rst_n`` is asynchronous at the pin and passes a two-flip-flop synchronizer
+and one more register in the core. The reset acts from the second clock edge
+after the first edge that samples ``rst_n`` low, that is two to three cycles
+after ``rst_n`` falls, and ends at the second edge after the first edge that
+samples it high again. Every low pulse of ``rst_n`` that spans a clock edge
+gives at least one cycle of reset. While the reset acts, and during the
+initialization that follows, ``scat_ready`` and ``casc_out_valid`` are 0 and
+the sample input and cascade input are ignored. ``scat_ready`` is taken from
+the synchronizer ahead of the last register, so it falls at the same edge as
+the reset begins to act (section 4.3 for the last record accepted before it).
+Release 2.1 had no third register: its reset acted one cycle earlier, and
+``scat_ready`` fell one cycle after it.
 
 A core reset clears the active and waiting sets, discards both table buffers
 and any open table, stops the sorter, clears CTRL.ENABLE, returns CHAN_EN to
@@ -374,8 +383,8 @@ The configuration side's reset reaches the core through two synchronizer
 flip-flops and one more register in the ``cfg_clk`` domain and two
 synchronizer flip-flops in the core. The core's registers therefore see it at
 most three ``cfg_clk`` cycles and three cycles after ``cfg_rst_n`` falls, and
-the core reset acts for at least one cycle after ``rst_n`` rises. The overlap
-needed is three ``cfg_clk`` cycles and two cycles, less than four ``cfg_clk``
+the core reset acts for at least two cycles after ``rst_n`` rises. The overlap
+needed is three ``cfg_clk`` cycles and one cycle, less than four ``cfg_clk``
 cycles, and the fifth is margin.
 
 8 Register port
@@ -400,7 +409,12 @@ the crossing, between 3 and 12 ``cfg_clk`` cycles after the access starts.
 While STATUS.CORE_IN_RESET is 1, the configuration side answers core registers
 itself: a read returns 0, a write is dropped, and STATUS.ACCESS_IN_RESET is
 set. An access that is waiting on the crossing when the core enters reset is
-answered in the same way, once. CORE_IN_RESET is the core's reset state, from
+answered in the same way, once. Such a write may still have reached the core
+just before its reset acted. Since CTRL.HEAD is kept through a core reset of
+the slice alone (section 7.1), a CTRL write answered with ACCESS_IN_RESET may
+have set CTRL.HEAD to the written value. The master must therefore write CTRL
+again once CORE_IN_RESET reads 0. It must do so in any case, because the
+reset cleared CTRL.ENABLE. CORE_IN_RESET is the core's reset state, from
 the reset taking effect to the end of the initialization, seen through a
 synchronizer 1 ``clk`` cycle and 2 to 3 ``cfg_clk`` cycles late. For that short
 time after ``scat_ready`` rises, core registers are still answered by the
@@ -439,8 +453,9 @@ Address Name              Side  Access  Fields (reset value)
 ======= ================= ===== ======= =============================================
 
 From release 2.1 the version byte of ID gives the release, with the major
-number in bits 15:12 and the minor number in bits 11:8, so ID reads
-0xEC51_21_08. Releases 1.0 to 2.0 read 0x01 in this byte.
+number in bits 15:12 and the minor number in bits 11:8. Release 2.1 reads
+0xEC51_21_08, and releases 1.0 to 2.0 read 0x01 in this byte. The RTL of the
+next base, release 3.0, reads 0xEC51_30_08.
 
 A change of CTRL.ENABLE takes effect at an output word boundary within 16
 cycles of the write's arrival in the core; samples in that window may be
@@ -480,5 +495,7 @@ TABLE_CMD.EMPTY in the cycle a sort finishes  the sorted set waits; the empty on
 request held high over a configuration reset  not taken; no access until csr_req is seen low
 counter event and clearing write together     the write wins: the counter reads 0
 write of CTRL and a word boundary             order free within the 16-cycle window above
-access and core reset                         answered once by the configuration side
+access and core reset                         answered once by the configuration side; a CTRL
+                                              write answered so may have set CTRL.HEAD
+                                              (section 8.1)
 ============================================= ===================================================

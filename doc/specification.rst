@@ -834,11 +834,12 @@ longest allowed (finding G6).
 Release 2.1 fixes the findings H1 to H3 of the document "echo_slice design
 review" (section 5) as a change of the 2.0 layout in metal only. Every cell
 of 2.0 keeps its master, place and orientation, the fill included, and the
-new logic is made from the spare cells of section 13.6. The RTL, testbench,
-model and scripts of 2.0 stay as they are, so that make still rebuilds the
-2.0 database and ``make signoff-2.0`` signs it off. The RTL change and the
-testbench changes are patches in ``eco/``, which make applies to a copy of the
-sources in ``build/eco2/src``.
+new logic is made from the spare cells of section 13.6. The RTL change and
+the testbench changes are patches in ``eco/``, which the make of release 2.1
+(commit 96f0155) applied to a copy of the 2.0 sources. The scripts named
+below are those of that commit, and ``make release-2.1`` rebuilds and signs
+off the release from it. The next base holds the change in its own RTL
+(section 15).
 
 14.1 RTL change
 ---------------
@@ -977,3 +978,75 @@ only because bit 8 of an ID read already had a select of its own to borrow.
 The next base holds the version byte in eight tie cells, one per bit, whose
 outputs a metal-only change can strap to the other tie, so that any later
 version is a change of eight connections at most.
+
+15 Next base
+============
+
+The RTL of the next base, release 3.0, holds the change of release 2.1 in its
+own sources, written as the base should hold it rather than in the form that
+spare gates allowed. It fixes the findings K1 and K2 of the document
+"echo_slice design review" (section 6) and holds the ID version in cells
+that a metal-only release can strap again. Its testbench and model hold the
+cases of 2.1 and of K1 and K2. The patches of 2.1 stay in ``eco/`` as a
+record, and the base does not apply them.
+
+15.1 RTL change
+---------------
+
+The table below lists the change against the RTL of 2.0. The rows H1 and H2
+give the outcome of 2.1 in the form of the base.
+
+======= ================ ==================================================================
+Finding Unit             Change
+======= ================ ==================================================================
+H1      scatter_ingest   In a core reset, ``draining`` takes the state of the table after
+                         the record in the port register, as in 2.1, and is cleared with
+                         the configuration side in reset too.
+H2      csr_port         CTRL.HEAD is cleared by a core reset only while the core sees
+                         the configuration side in reset (``cfg_in_reset``), as in 2.1.
+K1      core_reset       A third register after the two-flip-flop synchronizer drives
+                         ``core_rst``. ``core_rst_next``, the synchronizer's output, is
+                         the value that ``core_rst`` takes at the next edge.
+K1      scatter_ingest   ``scat_ready`` is cleared while ``core_rst`` or
+                         ``core_rst_next`` is 1, so it is 0 in every cycle of a core reset
+                         of any length. ``in_valid`` and ``in_last`` are cleared by the
+                         reset again, since no record can arrive in a reset cycle.
+H3      csr_port         ID's version byte comes from ``id_version``: eight tie cells,
+                         one per bit, set by ``rtl/id_version.svh`` to 0x30.
+======= ================ ==================================================================
+
+The third register delays every effect of ``rst_n`` on the core by one cycle
+against 2.1, at its start and at its end (document "echo_slice interface",
+section 7.1). The record accepted in the cycle before the reset acts is in
+the port register in the reset's first cycle, where the next state of
+``draining`` counts it, as 2.1 counted a record taken in the reset's first
+cycle. K2 changes no RTL.
+
+15.2 Version cells
+------------------
+
+Each bit of the version byte is the output of a tie cell of its own:
+TIEHIx1 for a 1 and TIELOx1 for a 0, in the LVT library. Synthesis keeps
+the eight cells (``dont_touch``), so the read multiplexer of ID takes each bit
+from a net and not from a constant folded into its gates, and the floorplan
+stage marks them ``dont_touch`` in the database, so no later stage removes or
+resizes them. They carry the names ``u_csr_port.u_id_version.g_bit[N]``
+followed by ``g_high.u_tie`` or ``g_low.u_tie``, and the placer puts them
+beside the read multiplexer that they feed.
+
+A metal-only release gives a new version as follows.
+
+1. ``rtl/id_version.svh`` gets the new version. The testbench and the model
+   read the expected version from that file, so no test file changes, and
+   the equivalence check compares the changed layout with the synthesis of
+   the changed file.
+2. For each bit that changes, the ECO stage disconnects the bit's net from
+   its tie cell and connects it to a tie output of the other value: the tie
+   cell of another version bit that has that value, or a tie cell of the
+   nearest spare group (section 13.6). The old tie cell stays in place with
+   its output open.
+3. The changed nets are routed again, and no cell is added or moved.
+
+A version with all eight bits of one value takes its other ties from a spare
+group, since the version cells then hold no tie of that value.
+

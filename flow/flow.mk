@@ -290,8 +290,10 @@ views: $(VIEW_FILES)
 # Committed views
 # make handoff copies the abstract and the Liberty into handoff/, where sign-off
 # compares each with its rebuilt view. GDS, netlist and SPEF stay in the build.
-# A view that names one of the tools or a path of the kit is not copied.
-HANDOFF_DIR     := handoff/2.0
+# A view that names one of the tools or a path of the kit is not copied. The
+# layout of this tree is a trial, so handoff/3.0 is written only for the
+# release of 3.0.
+HANDOFF_DIR     := handoff/3.0
 HANDOFF_FILES   := $(patsubst $(VIEWS_DIR)/%,$(HANDOFF_DIR)/%,$(filter %.lib %.lef,$(VIEW_FILES)))
 handoff_refused := $(foreach word,$(SYNTH) $(PNR) $(SIM) $(EQUIV) $(FLOW_HOME) $(PDK_ROOT),-e '$(word)')
 
@@ -347,21 +349,22 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 # with four jobs, and nothing heavy should run beside it.
 SIGNOFF_JOBS ?= 4
 
-# A run of make signoff records its figures in runs/signoff.csv. RELEASE=1
-# applies the release bars instead, and compares the figures with that record,
-# so a release run follows a recorded one.
-SIGNOFF_FLAGS ?= $(if $(filter 1,$(RELEASE)),--release,--record)
+# The layout of this tree is a trial of the next base, not a release, so its
+# runs compare their figures with runs/signoff.csv and record nothing.
+# RECORD=1 records them, and RELEASE=1 applies the release bars.
+SIGNOFF_FLAGS ?= $(if $(filter 1,$(RELEASE)),--release,$(if $(filter 1,$(RECORD)),--record))
 
 # The main configuration signs the layout off at 941 ps, against the pins and
-# outline of release 1.1, and the second one at the 1.25 GHz grade (800 ps),
-# with the testbench and its power workload at that period.
+# outline of release 1.1 (those of 2.0 and 2.1 are equal to them), and the
+# second one at the 1.25 GHz grade (800 ps), with the testbench and its power
+# workload at that period and cfg_clk at the chip's 10 ns.
 SIGNOFF_CONFIG_1250 ?= signoff/$(DESIGN_TOP)_1250.toml
 DESIGN_1250         := build/design/$(DESIGN_TOP)_1250.json
 FROZEN_START        := build/release-1.1/src/build/eco1/flow/$(DESIGN_TOP).final.def
 
 $(DESIGN_1250): design.json scripts/design_grade.py
 	@mkdir -p $(@D)
-	python3 scripts/design_grade.py design.json $@ --period-ns 0.8 --run-cfg-period-ns 8.5
+	python3 scripts/design_grade.py design.json $@ --period-ns 0.8 --run-cfg-period-ns 10
 
 $(FROZEN_START):
 	$(MAKE) --no-print-directory release-1.1-layout
@@ -382,6 +385,31 @@ signoff-run-1250: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(DESIGN_1250)
 # The supply feed points of the configuration, from the straps of the final DEF.
 feed-points: $(FINAL_DEF)
 	@python3 scripts/feed_points.py $(FINAL_DEF)
+
+# ------------------------------------------------------------------------------
+# ID version cells
+# ------------------------------------------------------------------------------
+# The eight tie cells of the ID version must stay, dont_touch, beside the read
+# multiplexer that they feed. The bad run removes one of them first.
+VERSION_REACH_UM ?= 20
+version_cells     = VERSION_LAYOUT=$(1) VERSION_REACH_UM=$(VERSION_REACH_UM) VERSION_DROP=$(2) \
+                      $(PNR_RUN) scripts/check_version_cells.tcl > $(3) 2>&1
+
+.PHONY: version-cells version-cells-placed version-cells-bad
+version-cells: $(FINAL_ODB)
+	@status=0; $(call version_cells,$(FINAL_ODB),,$(FLOW_DIR)/version_cells.log) || status=1; \
+	grep -E '^(PASS|FAIL|VERSION|Error|note)' $(FLOW_DIR)/version_cells.log; exit $$status
+
+version-cells-placed: $(FLOW_DIR)/7_detail_place.odb
+	@status=0; $(call version_cells,$(FLOW_DIR)/7_detail_place.odb,,$(FLOW_DIR)/version_cells_placed.log) || status=1; \
+	grep -E '^(FAIL|VERSION|Error|note)' $(FLOW_DIR)/version_cells_placed.log; exit $$status
+
+version-cells-bad: $(FLOW_DIR)/7_detail_place.odb
+	@$(call version_cells,$(FLOW_DIR)/7_detail_place.odb,'u_csr_port.u_id_version.g_bit[4].g_high.u_tie',$(FLOW_DIR)/version_cells_bad.log); \
+	status=$$?; grep -E '^(FAIL|VERSION|Error|note)' $(FLOW_DIR)/version_cells_bad.log; \
+	if [ $$status -eq 0 ]; then echo "the version check passed a layout without bit 4's cell"; exit 1; fi; \
+	grep -q '^FAIL bit 4: no tie cell' $(FLOW_DIR)/version_cells_bad.log || { echo "the missing cell was not named"; exit 1; }; \
+	echo "layout without bit 4's cell caught (exit $$status)"
 
 # ------------------------------------------------------------------------------
 # Spare cells

@@ -83,9 +83,11 @@ scan-shift-bad: $(GATE_NETLIST) $(CELL_MODELS)
 # Four-state reset
 # ------------------------------------------------------------------------------
 # RESET_ZERO names registers that must also read 0 once both resets have
-# acted, from the start with every register unknown.
+# acted, from the start with every register unknown. CTRL.HEAD and the
+# ingest's discard state are cleared by a core reset only while the
+# configuration side is in reset too, as at power-up.
 RESET_BENCH := tests/reset/reset_sim_tb.sv
-RESET_ZERO  ?=
+RESET_ZERO  ?= u_csr_port.ctrl_head u_scatter_ingest.draining
 reset_sim   = python3 scripts/reset_sim.py --netlist $(1) --models $(GATE_MODELS) --bench $(RESET_BENCH) \
                 --out $(2) $(if $(RESET_ZERO),--zero $(RESET_ZERO)) --sim '$(call sim_gates,$(2)/files.f,reset_sim_tb)'
 
@@ -103,6 +105,19 @@ reset-sim-bad: $(GATE_NETLIST) $(CELL_MODELS)
 	  if [ $$status -eq 0 ]; then echo "the reset simulation passed a bad netlist"; exit 1; fi; \
 	  grep -q '^FAIL scat_ready ' $(SCRIPTS_DIR)/reset_sim_bad.log || { echo "scat_ready not caught"; exit 1; }; \
 	  echo "bad reset netlist caught (exit $$status)"
+
+# The second bad netlist has CTRL.HEAD fed from its own output, so that the
+# power-up leaves it unknown.
+.PHONY: reset-sim-zero-bad
+reset-sim-zero-bad: $(GATE_NETLIST) $(CELL_MODELS)
+	@python3 scripts/plant_fault.py cut-reset $(GATE_NETLIST) $(SCRIPTS_DIR)/reset_sim_zero_bad.v \
+	  --register 'u_csr_port\.ctrl_head\$$.*'
+	@$(call reset_sim,$(SCRIPTS_DIR)/reset_sim_zero_bad.v,$(SCRIPTS_DIR)/reset_sim_zero_bad) \
+	  > $(SCRIPTS_DIR)/reset_sim_zero_bad.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|RESET SIM' $(SCRIPTS_DIR)/reset_sim_zero_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the reset simulation passed a bad netlist"; exit 1; fi; \
+	  grep -q '^FAIL zero u_csr_port.ctrl_head ' $(SCRIPTS_DIR)/reset_sim_zero_bad.log || { echo "ctrl_head not caught"; exit 1; }; \
+	  echo "power-up with CTRL.HEAD cut from its reset caught (exit $$status)"
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -148,7 +163,7 @@ outline-freeze: $(LAYOUT_FACTS)
 # ------------------------------------------------------------------------------
 # The committed views by default. LIBERTY_DIR=build/flow/views reads the views
 # as just built.
-LIBERTY_DIR     ?= handoff/2.0
+LIBERTY_DIR     ?= handoff/2.1
 LIBERTY_BAD_DIR ?= $(SCRIPTS_DIR)/liberty_bad
 liberty_budget   = python3 scripts/liberty_budget.py --slow $(1)/$(DESIGN_TOP)_SS.lib --fast $(1)/$(DESIGN_TOP)_FF.lib \
                      --limits $(2) --config $(SIGNOFF_CONFIG) --design design.json

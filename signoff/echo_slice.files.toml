@@ -1,6 +1,6 @@
 # ============================================================================
 # echo_slice.files.toml
-# Layout and benches of release 2.0 for sign-off
+# Layout and benches of this tree for sign-off
 # ============================================================================
 
 [files]

@@ -1,27 +1,0 @@
-# ============================================================================
-# echo_slice_eco2_1250.toml
-# Sign-off configuration of release 2.1 at 800 ps
-# ============================================================================
-
-# The same layout and limits as the main configuration of 2.1, timed at the
-# 1.25 GHz grade. Its design description differs in the period of clk, and
-# its runs take cfg_clk at the chip's 10 ns.
-include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml", "signoff/echo_slice_eco2.files.toml"]
-name    = "echo_slice-eco2-1250"
-design  = "build/design/echo_slice_eco2_1250.json"
-
-# grade
-[[goal]]
-figure = "period_ns"
-max    = 0.800
-
-# modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/echo_slice.func.sdc"]
-vars = { CLK_PERIOD_PS = "800" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/echo_slice.shift.sdc"]
-vars = { CLK_PERIOD_PS = "800" }
