@@ -7,6 +7,7 @@
 include flow/flow.mk
 include flow/releases.mk
 include tb/bench.mk
+include flow/analysis.mk
 include scripts/scripts.mk
 
 SIGNOFF_JOBS ?= 4

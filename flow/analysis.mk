@@ -1,0 +1,216 @@
+# ==============================================================================
+# analysis.mk    power, cells, gating and grid markers of a layout
+# ==============================================================================
+# Included after flow/flow.mk and tb/bench.mk, whose kit and folder variables
+# it uses. Every table lands in build/analysis/NAME/, and each step fails on
+# an input that is missing or does not add up.
+
+ANALYSIS_DIR      := build/analysis
+ANALYSIS_SCRIPTS  := scripts/analysis
+ANALYSIS_LAYOUTS  ?= base 2.1
+ANALYSIS_PERIODS  := 941 800
+
+# ------------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------------
+# The base is this checkout's build. Release 2.1 is read from the build folder
+# of a clean run of its make signoff (R21_BUILD), its final layout from the
+# ECO stage and its stage databases from the 2.0 flow below it.
+R21_BUILD ?= /var/cache/echo_slice/r30/build
+
+analysis_base_flow     = $(FLOW_DIR)
+analysis_base_final    = $(FLOW_DIR)/12_finish.odb
+analysis_base_def      = $(FLOW_DIR)/$(DESIGN_TOP).final.def
+analysis_base_941      = build/signoff/$(DESIGN_TOP)
+analysis_base_800      = build/signoff/$(DESIGN_TOP)-1250
+analysis_base_design   = design.json
+analysis_base_root     = .
+
+analysis_2.1_flow      = $(R21_BUILD)/flow
+analysis_2.1_final     = $(R21_BUILD)/eco2/flow/13_eco2.odb
+analysis_2.1_def       = $(R21_BUILD)/eco2/flow/$(DESIGN_TOP).final.def
+analysis_2.1_941       = $(R21_BUILD)/signoff/$(DESIGN_TOP)-eco2
+analysis_2.1_800       = $(R21_BUILD)/signoff/$(DESIGN_TOP)-eco2-1250
+analysis_2.1_design    = $(R21_BUILD)/eco2/src/design.root.json
+analysis_2.1_root      = $(R21_BUILD)/..
+
+# The stock DRC draw of release 1.1, from its clone (make release-1.1-layout,
+# its own make gds, then signoff run signoff/echo_slice_eco1.toml --only drc
+# --out build/signoff/drc11 in the clone).
+ANALYSIS_11_SRC ?= build/release-1.1/src
+ANALYSIS_11_DEF ?= $(ANALYSIS_11_SRC)/build/eco1/flow/$(DESIGN_TOP).final.def
+ANALYSIS_11_DRC ?= $(ANALYSIS_11_SRC)/build/signoff/drc11/drc
+
+# Typical libraries, for the leakage that each threshold would have.
+ANALYSIS_TT_LIBS = $(filter-out $(MACRO_LIBS),$(LIB_FILES_TYPICAL))
+
+analysis_run = $(PNR_RUN) $(1) > $(2) 2>&1 || { grep -v 'STA-1212' $(2) | tail -20; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+.PHONY: analysis analysis-drc-1.1 analysis-summary analysis-bad
+analysis_summary = python3 $(ANALYSIS_SCRIPTS)/summary.py \
+                     $(foreach name,$(ANALYSIS_LAYOUTS),--layout $(name) $(ANALYSIS_DIR)/$(name)) \
+                     --drc-11 $(ANALYSIS_DIR)/1.1 --out $(ANALYSIS_DIR)/summary.rst
+
+analysis: $(foreach name,$(ANALYSIS_LAYOUTS),analysis-$(name)) analysis-drc-1.1
+	$(analysis_summary)
+
+analysis-summary:
+	$(analysis_summary)
+
+# ------------------------------------------------------------------------------
+# One layout
+# ------------------------------------------------------------------------------
+# $(call analysis_layout,NAME)
+define analysis_layout
+.PHONY: analysis-$(1)
+analysis-$(1): OUT = $(ANALYSIS_DIR)/$(1)
+analysis-$(1):
+	@for input in $(analysis_$(1)_final) $(analysis_$(1)_def) $(analysis_$(1)_941)/report.json \
+	              $(analysis_$(1)_800)/report.json $(analysis_$(1)_design); do \
+	  test -f $$$$input || { echo "analysis $(1): $$$$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $$(OUT)/stages $$(OUT)/bench $$(addprefix $$(OUT)/,$(ANALYSIS_PERIODS))
+
+# stage cells and connectivity
+	@for odb in $$$$(ls $(analysis_$(1)_flow)/[0-9]*_*.odb | sort -V) $(analysis_$(1)_final); do \
+	  STAGE_ODB=$$$$odb STAGE_CELLS=$$(OUT)/stages/$$$$(basename $$$$odb .odb).tsv \
+	    $$(call analysis_run,$(ANALYSIS_SCRIPTS)/stage_cells.tcl,$$(OUT)/stages/$$$$(basename $$$$odb .odb).log); \
+	done
+	@CONNECT_LAYOUT=$(analysis_$(1)_final) CONNECT_TABLE=$$(OUT)/connectivity.tsv \
+	  $$(call analysis_run,$(ANALYSIS_SCRIPTS)/connectivity.tcl,$$(OUT)/connectivity.log)
+	python3 $(ANALYSIS_SCRIPTS)/layout_classes.py --connectivity $$(OUT)/connectivity.tsv \
+	  --stages $$$$(ls $$(OUT)/stages/*.tsv | sort -V) --cells $$(OUT)/cells.tsv --clock-nets $$(OUT)/clock_nets.txt
+
+# power at both periods
+	@for period in $(ANALYSIS_PERIODS); do \
+	  signoff=$$$$( [ $$$$period = 941 ] && echo $(analysis_$(1)_941) || echo $(analysis_$(1)_800) ); \
+	  libs=$$$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $$$$signoff/power/power.tcl libs) && \
+	  spef=$$$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $$$$signoff/power/power.tcl spef) && \
+	  activity=$$$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $$$$signoff/power/power.tcl annotate) || exit 1; \
+	  export POWER_LIBS="$$$$libs" POWER_SPEF=$$$$spef POWER_ACTIVITY=$$$$activity \
+	    POWER_PORTS=$$$$signoff/power/ports.sdc POWER_DEF=$(analysis_$(1)_def); \
+	  POWER_TABLE=$$(OUT)/$$$$period/power_full.tsv POWER_CLOCK_NETS= \
+	    $$(call analysis_run,$(ANALYSIS_SCRIPTS)/power_run.tcl,$$(OUT)/$$$$period/power_full.log); \
+	  POWER_TABLE=$$(OUT)/$$$$period/power_clock.tsv POWER_CLOCK_NETS=$$(OUT)/clock_nets.txt \
+	    $$(call analysis_run,$(ANALYSIS_SCRIPTS)/power_run.tcl,$$(OUT)/$$$$period/power_clock.log); \
+	  python3 $(ANALYSIS_SCRIPTS)/power_groups.py --cells $$(OUT)/cells.tsv --signoff $$$$signoff \
+	    --rerun $$(OUT)/$$$$period/power_full.tsv --clock-run $$(OUT)/$$$$period/power_clock.tsv \
+	    --limits signoff/$(DESIGN_TOP).limits.toml --out $$(OUT)/$$$$period || exit 1; \
+	done
+
+# held cycles on the workload
+	python3 $(ANALYSIS_SCRIPTS)/hold_monitor.py monitor --cells $$(OUT)/cells.tsv --out $$(OUT)/bench/hold_monitor.sv
+	python3 $(ANALYSIS_SCRIPTS)/bench_files.py $(analysis_$(1)_design) $(analysis_$(1)_root) > $$(OUT)/bench/files.f
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --output-split-cfuncs 1000 +define+DESIGN_PROBES --top-module echo_slice_tb -o bench \
+	  --Mdir $$(OUT)/bench/obj -f $$(OUT)/bench/files.f $$(OUT)/bench/hold_monitor.sv > $$(OUT)/bench/build.log 2>&1 \
+	  || { tail -20 $$(OUT)/bench/build.log; exit 1; }
+	$$(VERILATE_MAKE) -C $$(OUT)/bench/obj -f Vecho_slice_tb.mk >> $$(OUT)/bench/build.log 2>&1 \
+	  || { tail -20 $$(OUT)/bench/build.log; exit 1; }
+	@for period in $(ANALYSIS_PERIODS); do \
+	  signoff=$$$$( [ $$$$period = 941 ] && echo $(analysis_$(1)_941) || echo $(analysis_$(1)_800) ); \
+	  plusargs=$$$$(tr ' ' '\n' < $$$$signoff/activity/run.log.cmd | grep -E '^\+(test|period_ns|cfg_period_ns)=' | tr '\n' ' '); \
+	  echo "workload at $$$$period ps: $$$$plusargs"; \
+	  $$(OUT)/bench/obj/bench $$$$plusargs > $$(OUT)/bench/workload_$$$$period.log 2>&1; \
+	  python3 $(ANALYSIS_SCRIPTS)/hold_monitor.py table --cells $$(OUT)/cells.tsv \
+	    --log $$(OUT)/bench/workload_$$$$period.log --out $$(OUT)/$$$$period/holds.tsv || exit 1; \
+	  python3 $(ANALYSIS_SCRIPTS)/gating.py --cells $$(OUT)/cells.tsv \
+	    --activity $$$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $$$$signoff/power/power.tcl annotate) \
+	    --clock-run $$(OUT)/$$$$period/power_clock.tsv --holds $$(OUT)/$$$$period/holds.tsv --out $$(OUT)/$$$$period || exit 1; \
+	done
+
+# slack at 800 ps
+	@SLACK_LIBS="$$$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $(analysis_$(1)_800)/timing/func/SS/sta.tcl libs)" \
+	  SLACK_SPEF=$$$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $(analysis_$(1)_800)/timing/func/SS/sta.tcl spef) \
+	  SLACK_DEF=$(analysis_$(1)_def) CLK_PERIOD_PS=800 SLACK_TABLE=$$(OUT)/800/slack.tsv \
+	  $$(call analysis_run,$(ANALYSIS_SCRIPTS)/slack.tcl,$$(OUT)/800/slack.log)
+	python3 $(ANALYSIS_SCRIPTS)/cell_area.py --cells $$(OUT)/cells.tsv --power $(analysis_$(1)_941)/power/instances.tsv \
+	  --connectivity $$(OUT)/connectivity.tsv \
+	  --slack $$(OUT)/800/slack.tsv --slack-log $$(OUT)/800/slack.log --signoff-report $(analysis_$(1)_800)/report.json \
+	  --libs $$(ANALYSIS_TT_LIBS) --core-area $$$$(python3 -c "import json; print(json.load(open('$(analysis_$(1)_941)/report.json'))['figures']['core_area_um2'])") \
+	  --out $$(OUT)
+
+# stock via markers
+	@mkdir -p $$(OUT)/drc
+	python3 $(ANALYSIS_SCRIPTS)/drc_markers.py --tech-lef $$(TECH_LEF) --def $(analysis_$(1)_def) \
+	  --drc $(analysis_$(1)_941)/drc --out $$(OUT)/drc
+
+# savings
+	@for period in $(ANALYSIS_PERIODS); do \
+	  signoff=$$$$( [ $$$$period = 941 ] && echo $(analysis_$(1)_941) || echo $(analysis_$(1)_800) ); \
+	  python3 $(ANALYSIS_SCRIPTS)/opportunities.py --layout $$(OUT) --period $$$$period --signoff $$$$signoff \
+	    --activity $$$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $$$$signoff/power/power.tcl annotate) || exit 1; \
+	done
+	@echo "analysis $(1): tables in $$(OUT)"
+endef
+
+$(foreach name,base 2.1,$(eval $(call analysis_layout,$(name))))
+
+# ------------------------------------------------------------------------------
+# Release 1.1 markers
+# ------------------------------------------------------------------------------
+analysis-drc-1.1:
+	@test -f $(ANALYSIS_11_DRC)/violations.txt || { echo "no DRC draw of release 1.1 in $(ANALYSIS_11_DRC)"; exit 1; }
+	@mkdir -p $(ANALYSIS_DIR)/1.1/drc
+	python3 $(ANALYSIS_SCRIPTS)/drc_markers.py --tech-lef $(TECH_LEF) --def $(ANALYSIS_11_DEF) \
+	  --drc $(ANALYSIS_11_DRC) --out $(ANALYSIS_DIR)/1.1/drc
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+# Each check is run once on an input spoilt on purpose, from the tables of one
+# layout (ANALYSIS_BAD_FROM), and must fail with its own message: one
+# SRAM's internal power doubled, a stated SRAM figure changed, one clock net left
+# out of the clock run, a bench log without its verdict, and a marker line
+# that is not a rule and a box.
+ANALYSIS_BAD_FROM ?= 2.1
+ANALYSIS_BAD      := $(ANALYSIS_DIR)/bad
+
+# $(call analysis_expect_fail,LOG,TEXT) passes only on a failure that names TEXT
+analysis_expect_fail = status=$$?; grep -h '^FAIL' $(1); \
+  if [ $$status -eq 0 ]; then echo "passed a bad input: $(1)"; exit 1; fi; \
+  grep -q '$(2)' $(1) || { echo "failed without naming '$(2)': $(1)"; exit 1; }
+
+analysis-bad: FROM = $(ANALYSIS_DIR)/$(ANALYSIS_BAD_FROM)
+analysis-bad: SIGNOFF_941 = $(analysis_$(ANALYSIS_BAD_FROM)_941)
+analysis-bad:
+	@test -f $(FROM)/941/power_clock.tsv || { echo "run make analysis-$(ANALYSIS_BAD_FROM) first"; exit 1; }
+	@rm -rf $(ANALYSIS_BAD) && mkdir -p $(ANALYSIS_BAD)/signoff/power $(ANALYSIS_BAD)/limits $(ANALYSIS_BAD)/941
+	@cp $(SIGNOFF_941)/report.json $(ANALYSIS_BAD)/signoff/
+	@awk -F'\t' 'BEGIN { OFS = FS } $$2 ~ /^fakeram/ && !done { $$3 = 2 * $$3; done = 1 } { print }' $(SIGNOFF_941)/power/instances.tsv \
+	  > $(ANALYSIS_BAD)/signoff/power/instances.tsv
+	@python3 $(ANALYSIS_SCRIPTS)/power_groups.py --cells $(FROM)/cells.tsv --signoff $(ANALYSIS_BAD)/signoff \
+	  --rerun $(FROM)/941/power_full.tsv --clock-run $(FROM)/941/power_clock.tsv \
+	  --limits signoff/$(DESIGN_TOP).limits.toml --out $(ANALYSIS_BAD)/941 > $(ANALYSIS_BAD)/doubled.log 2>&1; \
+	  $(call analysis_expect_fail,$(ANALYSIS_BAD)/doubled.log,instances add up to)
+	@sed 's/fakeram_256x64 = [0-9.]*/fakeram_256x64 = 2.5/' signoff/$(DESIGN_TOP).limits.toml \
+	  > $(ANALYSIS_BAD)/limits/limits.toml
+	@python3 $(ANALYSIS_SCRIPTS)/power_groups.py --cells $(FROM)/cells.tsv --signoff $(SIGNOFF_941) \
+	  --rerun $(FROM)/941/power_full.tsv --clock-run $(FROM)/941/power_clock.tsv \
+	  --limits $(ANALYSIS_BAD)/limits/limits.toml --out $(ANALYSIS_BAD)/941 > $(ANALYSIS_BAD)/stated.log 2>&1; \
+	  $(call analysis_expect_fail,$(ANALYSIS_BAD)/stated.log,do not make the total)
+	@grep -v '^clknet_leaf_0_clk$$' $(FROM)/clock_nets.txt > $(ANALYSIS_BAD)/clock_nets.txt
+	@libs=$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $(SIGNOFF_941)/power/power.tcl libs) && \
+	  spef=$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $(SIGNOFF_941)/power/power.tcl spef) && \
+	  activity=$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $(SIGNOFF_941)/power/power.tcl annotate) || exit 1; \
+	  POWER_LIBS="$$libs" POWER_SPEF=$$spef POWER_ACTIVITY=$$activity POWER_PORTS=$(SIGNOFF_941)/power/ports.sdc \
+	  POWER_DEF=$(analysis_$(ANALYSIS_BAD_FROM)_def) POWER_TABLE=$(ANALYSIS_BAD)/941/power_clock.tsv \
+	  POWER_CLOCK_NETS=$(ANALYSIS_BAD)/clock_nets.txt \
+	  $(call analysis_run,$(ANALYSIS_SCRIPTS)/power_run.tcl,$(ANALYSIS_BAD)/941/power_clock.log)
+	@python3 $(ANALYSIS_SCRIPTS)/power_groups.py --cells $(FROM)/cells.tsv --signoff $(SIGNOFF_941) \
+	  --rerun $(FROM)/941/power_full.tsv --clock-run $(ANALYSIS_BAD)/941/power_clock.tsv \
+	  --limits signoff/$(DESIGN_TOP).limits.toml --out $(ANALYSIS_BAD)/941 > $(ANALYSIS_BAD)/clock.log 2>&1; \
+	  $(call analysis_expect_fail,$(ANALYSIS_BAD)/clock.log,misses part of the tree)
+	@grep -v '^BENCH PASS' $(FROM)/bench/workload_941.log > $(ANALYSIS_BAD)/workload.log
+	@python3 $(ANALYSIS_SCRIPTS)/hold_monitor.py table --cells $(FROM)/cells.tsv --log $(ANALYSIS_BAD)/workload.log \
+	  --out $(ANALYSIS_BAD)/holds.tsv > $(ANALYSIS_BAD)/bench.log 2>&1; \
+	  $(call analysis_expect_fail,$(ANALYSIS_BAD)/bench.log,has no BENCH PASS)
+	@mkdir -p $(ANALYSIS_BAD)/drc/in $(ANALYSIS_BAD)/drc/out
+	@{ head -3 $(SIGNOFF_941)/drc/violations.txt; echo 'V5.M6.AUX.2 124.828 38.553'; } > $(ANALYSIS_BAD)/drc/in/violations.txt
+	@python3 $(ANALYSIS_SCRIPTS)/drc_markers.py --tech-lef $(TECH_LEF) --def $(analysis_$(ANALYSIS_BAD_FROM)_def) \
+	  --drc $(ANALYSIS_BAD)/drc/in --out $(ANALYSIS_BAD)/drc/out > $(ANALYSIS_BAD)/drc.log 2>&1; \
+	  $(call analysis_expect_fail,$(ANALYSIS_BAD)/drc.log,is not a rule and a box)
+	@echo "analysis-bad: every spoilt input failed its check"
