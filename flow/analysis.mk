@@ -14,9 +14,11 @@ ANALYSIS_PERIODS  := 941 800
 # Layouts
 # ------------------------------------------------------------------------------
 # The base is this checkout's build. Release 2.1 is read from the build folder
-# of a clean run of its make signoff (R21_BUILD), its final layout from the
-# ECO stage and its stage databases from the 2.0 flow below it.
-R21_BUILD ?= /var/cache/echo_slice/r30/build
+# of a run of its make signoff (R21_BUILD), its final layout from the ECO
+# stage and its stage databases from the 2.0 flow below it. make release-2.1
+# leaves one in its clone, and the flow is deterministic, so any such run
+# gives the same layouts.
+R21_BUILD ?= $(call release_dir,2.1)/build
 
 analysis_base_flow     = $(FLOW_DIR)
 analysis_base_final    = $(FLOW_DIR)/12_finish.odb
