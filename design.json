@@ -55,7 +55,8 @@
       "tb/echo_slice_tb.sv"
     ],
     "inc": [
-      "model"
+      "model",
+      "rtl"
     ],
     "data": [],
     "seconds": 8,
@@ -70,7 +71,8 @@
       "+test=core_reset",
       "+test=cfg_reset +cfg_period_ns=10",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=reset_mid_table",
+      "+test=strobe_in_sort"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,7 @@
 package echo_model_pkg;
 
 `include "quarter_sine_table.svh"
+`include "id_version.svh"
 
   // ==========================================================================
   // Sizes and limits
@@ -34,9 +35,14 @@ package echo_model_pkg;
   // this many cycles after it falls.
   localparam int RESET_LAG       = 6;
 
-  // The configuration side sees the core's reset state through a
-  // synchronizer, so decisions near either edge of it are left open.
-  localparam int CROSSING_MARGIN = 48;
+  // The core reset acts at the second clk edge after the first one that
+  // samples rst_n low, where scat_ready falls, and ends at the second edge
+  // after the first one that samples it high.
+  localparam int RESET_ACTS      = 2;
+  localparam int RESET_ENDS      = 2;
+
+  // ID version of the build under test
+  localparam logic [7:0] ID_VERSION = `ECHO_ID_VERSION;
 
   // register addresses
   localparam logic [9:0] ADDR_ID           = 10'h000;
@@ -249,10 +255,15 @@ package echo_model_pkg;
     bit       enable;
     bit       head;
     bit [7:0] chan_en;
-    bit       ctrl_known;
+    bit [1:0] enable_may;
+    bit [1:0] head_may;
     bit       enable_other;
     longint   enable_window_end;
     bit       chan_en_known;
+
+    // clock ratio and crossing margin
+    real    cfg_ratio;
+    int     crossing_margin;
 
     // reset tracking, cycles of clk
     bit     in_reset;
@@ -265,6 +276,17 @@ package echo_model_pkg;
     logic [255:0] soft_data[RESET_LAG];
     logic [255:0] soft_other[RESET_LAG];
     longint soft_until;
+
+    // state found by the last core reset
+    bit     reset_settled;
+    int     reset_config;
+    bit     reset_head;
+    bit [1:0] reset_head_may;
+    bit     reset_open;
+    bit     lag_discarding;
+    int     lag_count;
+    longint config_start[$];
+    longint config_end[$];
 
     // cadence and samples
     bit     started;
@@ -326,8 +348,19 @@ package echo_model_pkg;
     longint history_total_low[COUNTERS][HISTORY];
 
     // configuration side
-    bit access_in_reset;
-    bit access_in_reset_known;
+    bit     access_in_reset;
+    bit     access_in_reset_known;
+    longint core_up_from;
+
+    // a CTRL write near a core reset, settled by the next STATUS read
+    bit       ctrl_pending;
+    longint   pending_start;
+    bit       pending_enable;
+    bit       pending_head;
+    bit       pending_old_enable;
+    bit       pending_old_head;
+    bit [1:0] pending_old_enable_may;
+    bit [1:0] pending_old_head_may;
 
     // figures kept for the bench
     longint strobes_switched;
@@ -348,8 +381,17 @@ package echo_model_pkg;
       soft_until = -1;
       reset_start.push_back(0);
       reset_end.push_back(-1);
+
+      // Power-up asserts both resets together, so the state starts cleared.
+      reset_settled = 1;
+      config_start.push_back(0);
+      config_end.push_back(-1);
+      set_periods(0.941, 10.0);
       access_in_reset = 0;
       access_in_reset_known = 1;
+      core_up_from = -1;
+      ctrl_pending = 0;
+      reset_config = 1;
       strobes_switched = 0;
       strobes_not_ready = 0;
       saturated_values = 0;
@@ -359,6 +401,19 @@ package echo_model_pkg;
       clear_core();
     endfunction
 
+    // The core's reset acts within four cycles of rst_n and its state is
+    // registered once more. The configuration side sees it after up to three
+    // cfg_clk edges, and an access starts at the next edge.
+    function void set_periods(real clk_ns, real cfg_ns);
+      cfg_ratio = cfg_ns / clk_ns;
+      crossing_margin = int'($ceil(5.0 + 4.0 * cfg_ratio));
+    endfunction
+
+    // both resets low together for five cfg_clk periods
+    function int power_up_cycles();
+      return int'($ceil(5.0 * cfg_ratio)) + 2;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Core reset state
     // ------------------------------------------------------------------------
@@ -366,8 +421,9 @@ package echo_model_pkg;
     function void clear_core();
       enable = 0;
       head = 0;
+      enable_may = 2'b01;
+      head_may = 2'b01;
       chan_en = 8'hFF;
-      ctrl_known = 1;
       chan_en_known = 1;
       enable_window_end = -1;
       started = 0;
@@ -418,6 +474,72 @@ package echo_model_pkg;
         for (int slot = 0; slot < HISTORY; slot++)
           history_low[counter][slot] = 0;
       end
+    endfunction
+
+    // 1: the core saw the configuration side in reset while its own reset
+    // acted, 0: it did not, 2: either. The core's reset acts at the edges
+    // from fall + 3 to rise + 2. The configuration side's reset is first
+    // seen more than 2r + 1 and at most 3r + 3 cycles after cfg_rst_n falls,
+    // and last seen more than 4r and at most 5r + 2 cycles after it rises.
+    // One cycle more on each side covers where the bench's calls lie
+    // against the pins.
+    function int config_seen(longint fall, longint rise);
+      real first_acts;
+      real last_acts;
+      bit  maybe;
+      first_acts = real'(fall + RESET_ACTS + 1);
+      last_acts = real'(rise + RESET_ENDS);
+      maybe = 0;
+      foreach (config_start[index]) begin
+        real config_fall;
+        real config_rise;
+        config_fall = real'(config_start[index]);
+        config_rise = (config_end[index] < 0) ? real'(now + 1000000) : real'(config_end[index]);
+        if (max_of(first_acts, config_fall + 3.0 * cfg_ratio + 4.0)
+            <= min_of(last_acts, config_rise + 4.0 * cfg_ratio - 1.0))
+          return 1;
+        if (max_of(first_acts, config_fall + 2.0 * cfg_ratio)
+            <= min_of(last_acts, config_rise + 5.0 * cfg_ratio + 3.0))
+          maybe = 1;
+      end
+      return maybe ? 2 : 0;
+    endfunction
+
+    static function real max_of(real a, real b);
+      return (a > b) ? a : b;
+    endfunction
+
+    static function real min_of(real a, real b);
+      return (a < b) ? a : b;
+    endfunction
+
+    // A core reset alone keeps CTRL.HEAD and leaves the ingest discarding
+    // the rest of a table that it found open. With the configuration side
+    // also in reset, as at power-up, both start cleared. Where the timing
+    // leaves it open, HEAD may read 0 or its kept value.
+    function void settle_reset();
+      reset_settled = 1;
+      reset_config = config_seen(reset_fall, reset_rise);
+      if (reset_config == 2 && reset_open)
+        fail("testbench placed a configuration reset where the model cannot tell whether the core saw it with a table open");
+      if (reset_config == 1) begin
+        head = 0;
+        head_may = 2'b01;
+        discarding = 0;
+      end else if (reset_config == 2) begin
+        head_may[0] = 1;
+      end
+    endfunction
+
+    // HEAD and ENABLE as one CTRL value, or the values still allowed
+    function string ctrl_text();
+      if (head_may != (2'b01 << head) || enable_may != (2'b01 << enable))
+        return $sformatf("HEAD %s and ENABLE %s", may_text(head_may), may_text(enable_may));
+      return $sformatf("%h", {30'b0, head, enable});
+    endfunction
+
+    static function string may_text(bit [1:0] may);
+      return (may == 2'b11) ? "0 or 1" : (may[1] ? "1" : "0");
     endfunction
 
     function void fail(string message);
@@ -803,6 +925,8 @@ package echo_model_pkg;
         return;
       end
 
+      // A held strobe leaves the old set active, and its tap count shown,
+      // until the cadence starts.
       strobes_switched++;
       if (!started) begin
         held_set = waiting;
@@ -815,9 +939,9 @@ package echo_model_pkg;
         entry.word = (after < 0) ? 0 : after / 8 + 1;
         entry.set = waiting;
         switches.push_back(entry);
+        active_count = waiting.taps.size();
+        last_switch_cycle = now;
       end
-      active_count = waiting.taps.size();
-      last_switch_cycle = now;
       waiting = null;
     endfunction
 
@@ -854,14 +978,40 @@ package echo_model_pkg;
           reset_end.push_back(-1);
         end
         if (!in_reset || reset_rise >= 0) begin
+          if (!reset_settled)
+            settle_reset();
+          reset_head = head;
+          reset_head_may = head_may;
+          reset_open = open_count > 0 || discarding;
+          lag_discarding = discarding;
+          lag_count = open_count;
+          reset_settled = 0;
           in_reset = 1;
           reset_fall = now;
           reset_rise = -1;
           clear_core();
+          head = reset_head;
+          head_may = reset_head_may;
+          discarding = reset_open;
+          core_up_from = -1;
         end
       end else if (in_reset && reset_rise < 0) begin
         reset_rise = now;
       end
+
+      // Records taken at the port until scat_ready falls, at the edge where
+      // the reset acts at the latest, belong to the table that the reset finds.
+      if (in_reset && now <= reset_fall + RESET_ACTS && scat_valid && scat_ready === 1'b1
+          && !reset_settled) begin
+        if (lag_discarding)
+          lag_discarding = !scat_last;
+        else
+          lag_count = scat_last ? 0 : lag_count + 1;
+        reset_open = lag_count > 0 || lag_discarding;
+        discarding = reset_open;
+      end
+      if (in_reset && reset_rise >= 0 && now > reset_rise + RESET_ENDS && !reset_settled)
+        settle_reset();
 
       // outputs, judged once the power-up reset has acted
       if (now < 8) begin
@@ -898,9 +1048,13 @@ package echo_model_pkg;
         end
       end
 
-      // scat_ready while the core is in reset or initializing
-      if (in_reset && now >= reset_fall + RESET_LAG && (reset_rise < 0 || now <= reset_rise + 256)) begin
-        if (scat_ready !== 1'b0)
+      // No record is taken from the edge after the one where the reset acts
+      // to the end of the initialization.
+      if (in_reset && now > reset_fall + RESET_ACTS && (reset_rise < 0 || now <= reset_rise + 256)) begin
+        if (scat_valid && scat_ready === 1'b1)
+          fail($sformatf("record taken at the port %0d cycles after rst_n fell, in a core reset or its initialization",
+                         now - reset_fall));
+        else if (scat_ready !== 1'b0)
           fail("scat_ready high during core reset or initialization");
       end
       if (now >= both_taken_from && now <= both_taken_until && scat_ready !== 1'b0)
@@ -910,7 +1064,8 @@ package echo_model_pkg;
         fail("scat_ready low with a table buffer free");
 
       // end of initialization: scat_ready rises
-      if (in_reset && reset_rise >= 0 && scat_ready === 1'b1) begin
+      if (in_reset && reset_rise >= 0 && now > reset_fall + RESET_ACTS && now > reset_rise + RESET_ENDS
+          && scat_ready === 1'b1) begin
         in_reset = 0;
         ready_rise = now;
         if (verbose)
@@ -923,13 +1078,10 @@ package echo_model_pkg;
       if (in_reset && reset_rise >= 0 && now > reset_rise + 262)
         fail("scat_ready did not rise after the initialization");
 
-      // A strobe in the initialization finds no set and counts. The core
-      // reset ends two or three cycles after rst_n rises.
+      // A strobe in the initialization finds no set and counts.
       if (in_reset) begin
-        if (chirp_strobe && reset_rise >= 0 && now >= reset_rise + 4)
+        if (chirp_strobe && reset_rise >= 0 && now > reset_rise + RESET_ENDS)
           count(NOT_READY, 1);
-        else if (chirp_strobe && reset_rise >= 0 && now >= reset_rise + 2)
-          count_high(NOT_READY, 1);
         save_history();
         casc_in_last = casc_in_valid;
         now++;
@@ -954,6 +1106,8 @@ package echo_model_pkg;
           entry.set = held_set;
           switches.push_back(entry);
           strobe_held = 0;
+          active_count = held_set.taps.size();
+          last_switch_cycle = now;
         end
       end
       if (started && (now - rx0) % 2 == 0) begin
@@ -1070,6 +1224,12 @@ package echo_model_pkg;
              || address >= ADDR_COUNTER_BASE + COUNTERS;
     endfunction
 
+    // An access that starts after a read of STATUS has shown CORE_IN_RESET
+    // 0 since the end of the last reset is answered by the core.
+    function bit core_seen_up(int index, longint start);
+      return index == reset_start.size() - 1 && core_up_from >= 0 && start >= core_up_from;
+    endfunction
+
     // 0: the core answers, 1: the configuration side answers, 2: either
     function int answer_side(longint start, longint ack);
       for (int index = 0; index < reset_start.size(); index++) begin
@@ -1077,9 +1237,9 @@ package echo_model_pkg;
         longint rise;
         fall = reset_start[index];
         rise = (reset_end[index] < 0) ? now + 1000000 : reset_end[index];
-        if (start >= fall + CROSSING_MARGIN && start <= rise)
+        if (start >= fall + crossing_margin && start <= rise)
           return 1;
-        if (ack + 8 >= fall && start <= rise + CROSSING_MARGIN)
+        if (ack + 8 >= fall && start <= rise + crossing_margin && !core_seen_up(index, start))
           return 2;
       end
       return 0;
@@ -1092,9 +1252,9 @@ package echo_model_pkg;
         longint rise;
         fall = reset_start[index];
         rise = (reset_end[index] < 0) ? now + 1000000 : reset_end[index];
-        if (start >= fall + CROSSING_MARGIN && ack <= rise)
+        if (start >= fall + crossing_margin && ack <= rise)
           return 1;
-        if (ack + 8 >= fall && start <= rise + CROSSING_MARGIN)
+        if (ack + 8 >= fall && start <= rise + crossing_margin && !core_seen_up(index, start))
           return 2;
       end
       return 0;
@@ -1121,14 +1281,19 @@ package echo_model_pkg;
     function void register_write(logic [9:0] address, logic [31:0] data, longint start, longint ack,
                                  bit maybe);
       int side;
+      bit traced;
       side = answer_side(start, ack);
+      traced = 0;
       if (address == ADDR_TABLE_CMD) begin
         strobe_quiet_until = now + 8;
         empty_in_flight = 0;
       end
       if (address == ADDR_STATUS) begin
-        if (data[1])
+        if (data[1]) begin
           access_in_reset = 0;
+          access_in_reset_known = 1;
+          ctrl_pending = 0;
+        end
         return;
       end
       if (address == ADDR_ID)
@@ -1137,12 +1302,20 @@ package echo_model_pkg;
         return;
       if (side == 1) begin
         access_in_reset = 1;
+        ctrl_pending = 0;
         if (address == ADDR_CTRL)
           enable_window_end = -1;
         return;
       end
+
+      // A CTRL write near a core reset is settled by the next read of
+      // STATUS, if ACCESS_IN_RESET was clear before and nothing else since
+      // could have set it.
       if (side == 2) begin
+        traced = !maybe && address == ADDR_CTRL && access_in_reset_known && !access_in_reset
+                 && !ctrl_pending;
         access_in_reset_known = 0;
+        ctrl_pending = 0;
         maybe = 1;
       end
 
@@ -1155,9 +1328,9 @@ package echo_model_pkg;
               enable_window_end = now + 1000000;
           end
           if (maybe)
-            ctrl_known = 0;
-          enable = data[0];
-          head = data[1];
+            ctrl_either(data[0], data[1], start, traced);
+          else
+            ctrl_exact(data[0], data[1]);
         end
         ADDR_CHAN_EN: begin
           if (jobs.size() > 0)
@@ -1206,11 +1379,72 @@ package echo_model_pkg;
       endcase
     endfunction
 
+    function void ctrl_exact(bit new_enable, bit new_head);
+      enable = new_enable;
+      head = new_head;
+      enable_may = 2'b01 << new_enable;
+      head_may = 2'b01 << new_head;
+      ctrl_pending = 0;
+    endfunction
+
+    // A write that may or may not have landed. If a core reset fell after
+    // it started, ENABLE is 0 either way.
+    function void ctrl_either(bit new_enable, bit new_head, longint start, bit traced);
+      bit reset_after;
+      reset_after = reset_start[reset_start.size() - 1] > start;
+      if (traced) begin
+        ctrl_pending = 1;
+        pending_start = start;
+        pending_enable = new_enable;
+        pending_head = new_head;
+        pending_old_enable = enable;
+        pending_old_head = head;
+        pending_old_enable_may = enable_may;
+        pending_old_head_may = head_may;
+      end
+      if (!reset_after) begin
+        enable = new_enable;
+        enable_may[new_enable] = 1;
+      end
+      head = new_head;
+      head_may[new_head] = 1;
+    endfunction
+
+    // STATUS read after a traced CTRL write. Answered by the core, the write
+    // landed. Answered in reset, it landed or not if it started before the
+    // reset fell, and was dropped if it started later.
+    function void settle_pending_ctrl(bit answered_in_reset);
+      bit reset_after;
+      if (!ctrl_pending)
+        return;
+      ctrl_pending = 0;
+      reset_after = reset_start[reset_start.size() - 1] > pending_start;
+      if (!answered_in_reset) begin
+        enable = reset_after ? 1'b0 : pending_enable;
+        enable_may = 2'b01 << enable;
+        head = pending_head;
+        head_may = 2'b01 << head;
+        if (reset_after && reset_settled && reset_config == 1) begin
+          head = 0;
+          head_may = 2'b01;
+        end else if (reset_after && reset_settled && reset_config == 2) begin
+          head_may[0] = 1;
+        end
+      end else if (!reset_after) begin
+        enable = pending_old_enable;
+        head = pending_old_head;
+        enable_may = pending_old_enable_may;
+        head_may = pending_old_head_may;
+      end
+    endfunction
+
     // The bench settles a write of uncertain effect by reading CTRL back.
     function void settle_ctrl(logic [31:0] value);
       enable = value[0];
       head = value[1];
-      ctrl_known = 1;
+      enable_may = 2'b01 << enable;
+      head_may = 2'b01 << head;
+      ctrl_pending = 0;
       enable_window_end = now + ENABLE_SETTLE;
     endfunction
 
@@ -1244,7 +1478,7 @@ package echo_model_pkg;
       case (address)
         ADDR_ID: begin
           logic [31:0] id;
-          id = {16'hEC51, 8'h01, 8'(lanes)};
+          id = {16'hEC51, ID_VERSION, 8'(lanes)};
           if (got !== id)
             return $sformatf("ID read %h, expected %h", got, id);
           return "";
@@ -1261,7 +1495,11 @@ package echo_model_pkg;
           if (!access_in_reset_known) begin
             access_in_reset = got[1];
             access_in_reset_known = 1;
+            settle_pending_ctrl(got[1]);
           end
+          if (got[0] === 1'b0 && !in_reset && core_up_from < 0 && reset_end.size() > 0
+              && reset_end[reset_end.size() - 1] >= 0 && start > reset_end[reset_end.size() - 1])
+            core_up_from = ack;
           return "";
         end
         default: ;
@@ -1275,25 +1513,24 @@ package echo_model_pkg;
 
       if (side == 1) begin
         access_in_reset = 1;
+        ctrl_pending = 0;
         if (got !== 0)
           return $sformatf("core register %h read %h during core reset, expected 0", address, got);
         return "";
       end
       if (side == 2) begin
         access_in_reset_known = 0;
+        ctrl_pending = 0;
         if (got === 0)
           return "";
       end
 
       case (address)
         ADDR_CTRL: begin
-          if (!ctrl_known) begin
-            if (got[31:2] !== 0)
-              return $sformatf("CTRL read %h, reserved bits set", got);
-            return "";
-          end
-          if (got !== {30'b0, head, enable})
-            return $sformatf("CTRL read %h, expected %h", got, {30'b0, head, enable});
+          if ($isunknown(got) || got[31:2] !== 0 || !head_may[got[1]] || !enable_may[got[0]])
+            return $sformatf("CTRL read %h, expected %s", got, ctrl_text());
+          if (side == 0)
+            ctrl_exact(got[0], got[1]);
         end
         ADDR_CHAN_EN: begin
           if (!chan_en_known) begin
@@ -1324,7 +1561,7 @@ package echo_model_pkg;
             mask[1] = 1;
             value[1] = 1;
           end
-          if (start > last_switch_cycle + 64 && switches.size() == 0 && !strobe_held) begin
+          if (start > last_switch_cycle + 64 && switches.size() == 0) begin
             mask[11:8] = 4'hF;
             value[11:8] = active_count;
           end
@@ -1353,9 +1590,20 @@ package echo_model_pkg;
     // Configuration reset
     // ------------------------------------------------------------------------
 
+    // cfg_rst_n falls
+    function void configuration_reset_start();
+      if (config_end[config_end.size() - 1] < 0)
+        return;
+      config_start.push_back(now);
+      config_end.push_back(-1);
+    endfunction
+
+    // cfg_rst_n rises
     function void configuration_reset();
       access_in_reset = 0;
       access_in_reset_known = 1;
+      ctrl_pending = 0;
+      config_end[config_end.size() - 1] = now;
     endfunction
 
   endclass

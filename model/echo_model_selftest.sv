@@ -112,6 +112,30 @@ module echo_model_selftest;
     errors = m.errors;
   endtask
 
+  // One clk cycle with the record handshake given in full.
+  task automatic port_step(echo_model m, bit rst_n, bit scat_valid, bit scat_last, bit ready);
+    m.cycle(rst_n, 0, 16'h0, 16'h0, 0, '0, scat_valid, scat_last, make_record(40, 1, 50, 0, 24'h0, 16'h0),
+            0, ready, 0, '0);
+  endtask
+
+  // rst_n is low at one edge, E0, and a record is offered at E0 + offset
+  // with scat_ready high. Returns the model's errors and whether it discards
+  // the rest of the table once the initialization is over.
+  task automatic record_at_reset(int offset, output int errors, output bit discarding);
+    echo_model m;
+    m = new(8, "reset latency");
+    power_up(m);
+    m.configuration_reset();
+    repeat (100)
+      step(m, 1, 0, 0, 0, 0, 0);
+    for (int edge_offset = 0; edge_offset <= 3; edge_offset++)
+      port_step(m, edge_offset != 0, edge_offset == offset, 0, edge_offset <= 2 || edge_offset == offset);
+    while (m.in_reset)
+      step(m, 1, 0, 0, 0, 0, 0);
+    errors = m.errors;
+    discarding = m.discarding;
+  endtask
+
   initial begin
     record_t records[$];
     record_t kept[$];
@@ -311,6 +335,39 @@ module echo_model_selftest;
         expect_equal({name, ": set waiting"}, waiting, empty_after);
         expect_equal({name, ": errors"}, errors, 0);
       end
+
+    // ------------------------------------------------------------------------
+    // Core reset latency: a record taken at E0 + 2 opens the table that the
+    // reset finds, and one taken at E0 + 3 is an error
+    // ------------------------------------------------------------------------
+    begin
+      int errors;
+      bit discarding;
+      record_at_reset(2, errors, discarding);
+      expect_equal("record at E0+2, errors", errors, 0);
+      expect_equal("record at E0+2, rest discarded", discarding, 1);
+      record_at_reset(3, errors, discarding);
+      expect_equal("record at E0+3, errors", errors, 1);
+    end
+
+    // ------------------------------------------------------------------------
+    // Configuration reset against a core reset: at 941 ps and 10 ns the
+    // core sees cfg_rst_n for certain up to 41 cycles after it rises and
+    // possibly up to 56
+    // ------------------------------------------------------------------------
+    begin
+      echo_model m;
+      m = new(8, "overlap");
+      m.config_start = {1000};
+      m.config_end = {1060};
+      m.now = 2000;
+      expect_equal("core reset 30 cycles after cfg_rst_n rises", m.config_seen(1090, 1130), 1);
+      expect_equal("core reset 45 cycles after", m.config_seen(1105, 1145), 2);
+      expect_equal("core reset 60 cycles after", m.config_seen(1120, 1160), 0);
+      expect_equal("cfg_rst_n 40 cycles before rst_n rises", m.config_seen(900, 1040), 1);
+      expect_equal("cfg_rst_n 25 cycles before", m.config_seen(900, 1025), 2);
+      expect_equal("cfg_rst_n 15 cycles before", m.config_seen(900, 1015), 0);
+    end
 
     if (failures == 0)
       $display("MODEL SELFTEST PASS");

@@ -12,5 +12,5 @@ gds   = "build/flow/echo_slice.gds"
 [[extra_bench]]
 top = "echo_chain_tb"
 files = ["model/echo_model.sv", "tb/echo_chain_tb.sv"]
-inc = ["model"]
-plusargs = ["+seed=1", "+seed=2"]
+inc = ["model", "rtl"]
+plusargs = ["+seed=1", "+seed=2", "+test=head_reset"]

@@ -88,3 +88,20 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/held_request_repeated.patch"
 fails = "bench:run/test=cfg_reset,cfg_period_ns=10"
+
+# The first two faults below undo the fixes of findings H1 and H2 (design
+# review, section 5), which this base holds in its RTL, and the third undoes
+# that of finding K1 of the review of the 2.1 change. The chain bench runs
+# only under make bench, as for the first fault.
+[[fault]]
+patch = "tests/faults/table_rest_after_reset.patch"
+fails = "bench:run/test=reset_mid_table"
+
+[[fault]]
+patch   = "tests/faults/head_cleared_in_core_reset.patch"
+command = "make bench VERILATE_MAKE='make -s -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1'"
+says    = "chain test=head_reset: BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/ready_from_core_reset.patch"
+fails = "bench:run/test=core_reset"

@@ -19,21 +19,20 @@ BENCH_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('
 BENCH_MODELS  = $(wildcard tb/models/*.sv)
 BENCH_RUNS    = test=workload test=taps test=tables test=reset_mid_sort test=counters \
                 test=cascade test=registers test=core_reset test=cfg_reset \
-                test=random,seed=1 test=random,seed=2
-CHAIN_RUNS    = seed=1 seed=2
+                test=random,seed=1 test=random,seed=2 test=reset_mid_table test=strobe_in_sort \
+                test=core_reset,phase_only test=random,seed=1,phase_only
+CHAIN_RUNS    = seed=1 seed=2 test=head_reset
 # The period of clk for the runs: 0.941 ns, or 0.8 at the faster grade. The
-# model's crossing margin of 48 cycles covers a cfg_clk period of at most 11.5
-# clk periods, so the main bench cannot run cfg_clk at 10 ns against 800 ps.
-# make bench-1250 runs it at 8.5 ns, the ratio of 10 ns to 941 ps, as the
-# sign-off of the faster grade does. make bench-1250-cfg-9.2 runs it at 11.5
-# clk periods, where the tables run fails: its sweep of TABLE_CMD.EMPTY lands
-# 38 to 53 cycles after the end of the sort and never on it.
+# model's margin around a core reset follows the cfg_clk period, so make
+# bench-1250 runs cfg_clk at 10 ns as the chip does. make bench-1250-cfg-9.2
+# runs it at 9.2 ns, 11.5 clk periods.
 BENCH_PERIOD_NS ?= 0.941
 BENCH_EXTRA     ?=
 BENCH_LOGS      ?= $(BENCH_DIR)
-# DESIGN_PROBES compiles the bench's coverage probes, which name RTL nets.
-VERILATE      = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-                -Wno-style -Wno-UNOPTFLAT --output-split-cfuncs 1000 -Imodel +define+DESIGN_PROBES
+# DESIGN_PROBES compiles the bench's probes, which name RTL nets.
+VERILATE_PORTS = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+                 -Wno-style -Wno-UNOPTFLAT --output-split-cfuncs 1000 -Imodel -Irtl
+VERILATE       = $(VERILATE_PORTS) +define+DESIGN_PROBES
 VERILATE_MAKE = make -s -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1
 
 model-test:
@@ -60,7 +59,7 @@ bench: $(BENCH_DIR)/slice/bench $(BENCH_DIR)/chain/bench
 	  [ "$$verdict" = "BENCH PASS" ] || fail=1; \
 	done; \
 	for run in $(CHAIN_RUNS); do \
-	  $(BENCH_DIR)/chain/bench +$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_LOGS)/chain/$$run.log 2>&1; \
+	  $(BENCH_DIR)/chain/bench +$$run $(BENCH_EXTRA) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_LOGS)/chain/$$run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/chain/$$run.log | tail -1); \
 	  echo "chain $$run: $${verdict:-no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || fail=1; \
@@ -70,7 +69,7 @@ bench: $(BENCH_DIR)/slice/bench $(BENCH_DIR)/chain/bench
 bench-1250 bench-1250-cfg-9.2: bench-1250%: $(BENCH_DIR)/slice/bench $(BENCH_DIR)/chain/bench
 	@mkdir -p $(BENCH_DIR)/1250$*/slice $(BENCH_DIR)/1250$*/chain
 	@$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=0.8 BENCH_LOGS=$(BENCH_DIR)/1250$* \
-	  BENCH_EXTRA=+cfg_period_ns=$(if $*,$(patsubst -cfg-%,%,$*),8.5)
+	  BENCH_EXTRA=+cfg_period_ns=$(if $*,$(patsubst -cfg-%,%,$*),10)
 
 .PHONY: sine check-sine model-test bench bench-1250 bench-1250-cfg-9.2
 
@@ -128,7 +127,7 @@ survivors-formal:
 SIM_DIR = $(BENCH_DIR)/sim
 
 $(SIM_DIR)/%.f: design.json $(BENCH_MODELS) | $(SIM_DIR)/.
-	@{ echo +define+DESIGN_PROBES; for file in $(BENCH_RTL) $(BENCH_MODELS) model/echo_model.sv tb/echo_$*_tb.sv; do echo $$file; done; } > $@
+	@{ echo +define+DESIGN_PROBES; echo +incdir+rtl; for file in $(BENCH_RTL) $(BENCH_MODELS) model/echo_model.sv tb/echo_$*_tb.sv; do echo $$file; done; } > $@
 
 $(SIM_DIR)/.:
 	@mkdir -p $@
@@ -168,3 +167,53 @@ sim-random-start: $(SIM_DIR)/slice.f
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || fail=1; \
 	done; done; \
 	exit $$fail
+
+# ------------------------------------------------------------------------------
+# Cases of the base on the RTL of release 2.1
+# ------------------------------------------------------------------------------
+# The 2.1 RTL is the RTL of its release commit with the ECO 2 patch of that
+# commit. The bench and model of this tree run on it with the ID version of
+# 2.1. K1 a needs the probe, and K1 b and the K2 sweep are judged at the
+# ports, as sign-off judges them. Each K1 case must fail on its own first
+# error line. The K2 fix is in the documents only, so the sweep is run for
+# its verdict and may pass.
+RELEASE_2_1   = 96f01552ba58df529318e9791aea70c62fbf61fc
+CASES_2_1_DIR = build/cases_on_2.1
+CASES_2_1_SRC = $(CASES_2_1_DIR)/src
+CASES_2_1_RTL = $(shell python3 -c "import json; print(' '.join('$(CASES_2_1_SRC)/' + f for f in json.load(open('$(CASES_2_1_SRC)/design.json'))['files']))" 2>/dev/null)
+CASES_2_1     = k1a:probes:reset_mid_table:scat_ready' high while the core reset is active' \
+                k1b:ports:one_edge_reset:'one-edge reset, first record offered from E0[+]2: SCENE_STATUS read' \
+                k2:ports:head_write:
+
+$(CASES_2_1_SRC)/design.json:
+	rm -rf $(CASES_2_1_SRC) && mkdir -p $(CASES_2_1_SRC)
+	git archive $(RELEASE_2_1) rtl design.json eco/eco2_rtl.patch | tar -x -C $(CASES_2_1_SRC)
+	patch -d $(CASES_2_1_SRC) -p1 --forward --quiet < $(CASES_2_1_SRC)/eco/eco2_rtl.patch
+
+$(CASES_2_1_DIR)/%/bench: $(CASES_2_1_SRC)/design.json tb/echo_slice_tb.sv model/echo_model.sv
+	@mkdir -p $(CASES_2_1_DIR)/$*
+	@echo "building the bench on the 2.1 RTL ($*)"
+	@$(if $(filter probes,$*),$(VERILATE),$(VERILATE_PORTS)) "+define+ECHO_ID_VERSION=8'h21" \
+	  --top-module echo_slice_tb -o bench --Mdir $(CASES_2_1_DIR)/$* \
+	  $(CASES_2_1_RTL) $(BENCH_MODELS) model/echo_model.sv tb/echo_slice_tb.sv > $(CASES_2_1_DIR)/$*/build.log 2>&1 \
+	  || { tail -20 $(CASES_2_1_DIR)/$*/build.log; exit 1; }
+	@$(VERILATE_MAKE) -C $(CASES_2_1_DIR)/$* -f Vecho_slice_tb.mk >> $(CASES_2_1_DIR)/$*/build.log 2>&1
+
+.PHONY: cases-on-2.1
+cases-on-2.1: $(CASES_2_1_DIR)/probes/bench $(CASES_2_1_DIR)/ports/bench
+	@status=0; \
+	for case in $(CASES_2_1); do \
+	  name=$${case%%:*}; rest=$${case#*:}; build=$${rest%%:*}; rest=$${rest#*:}; \
+	  run=$${rest%%:*}; expected=$${rest#*:}; log=$(CASES_2_1_DIR)/$$name.log; \
+	  $(CASES_2_1_DIR)/$$build/bench +test=$$run +period_ns=0.941 > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  first=$$(grep -m1 -E '^(ERROR|MODEL ERROR|%Error)' $$log); \
+	  echo "$$name ($$run, $$build): $${verdict:-no verdict}"; \
+	  [ -z "$$first" ] || echo "  first error: $$first"; \
+	  if [ -n "$$expected" ]; then \
+	    if [ "$$verdict" = "BENCH PASS" ] || ! echo "$$first" | grep -qE "$$expected"; then \
+	      echo "  expected to fail first on: $$expected"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	exit $$status

@@ -18,6 +18,7 @@ module echo_chain_tb;
 
   real    clk_period_ns = 0.941;
   real    cfg_period_ns = 10.0;
+  string  test_name     = "chain";
   int     seed          = 1;
   int     chirps        = 4;
   longint cycle_limit   = 40000;
@@ -28,6 +29,7 @@ module echo_chain_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
+    void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("chirps=%d", chirps));
   end
@@ -138,6 +140,19 @@ module echo_chain_tb;
     );
   end
 
+  // The core reset comes from a register, which a two-state start leaves
+  // low until the first clk edge. The design's assertions are off for the
+  // first three edges of each clock, as in the slice bench.
+  initial begin
+    $assertoff;
+    fork
+      repeat (3) @(posedge clk);
+      repeat (3) @(posedge cfg_clk);
+    join
+    #0.01;
+    $asserton;
+  end
+
   // ==========================================================================
   // Models and verdict
   // ==========================================================================
@@ -153,7 +168,7 @@ module echo_chain_tb;
     if (errors == 0 && model_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL chain: %0d bench and %0d model errors", errors, model_errors);
+      $display("BENCH FAIL %s: %0d bench and %0d model errors", test_name, errors, model_errors);
     $finish;
   endfunction
 
@@ -171,12 +186,14 @@ module echo_chain_tb;
   longint  trace_from  = -1;
   initial void'($value$plusargs("trace_from=%d", trace_from));
 
-  bit      rst_request = 1;
-  bit      restart     = 0;
-  bit      restart_on  = 0;
-  bit      rx_run      = 0;
-  bit      rx_started  = 0;
-  longint  rx_zero     = 0;
+  bit      rst_request  = 1;
+  bit      restart      = 0;
+  bit      restart_on   = 0;
+  bit      head_restart = 0;
+  bit      phase_only   = 0;
+  bit      rx_run       = 0;
+  bit      rx_started   = 0;
+  longint  rx_zero      = 0;
   record_t stream_data [SLICES][$];
   bit      stream_last [SLICES][$];
   longint  strobe_cycles[$];
@@ -217,7 +234,7 @@ module echo_chain_tb;
       $finish;
     end
 
-    rst_n <= {!(rst_request || restart), !rst_request};
+    rst_n <= {!(rst_request || restart), !(rst_request || head_restart)};
     restart_valid <= restart_on;
     if (rst_request) begin
       rx_run = 0;
@@ -258,7 +275,7 @@ module echo_chain_tb;
       head_rx_i <= 16'($signed(16'($urandom)) >>> 1);
       head_rx_q <= 16'($signed(16'($urandom)) >>> 1);
     end else begin
-      head_rx_valid <= rx_started ? 1'($urandom) : 1'b0;
+      head_rx_valid <= rx_started && !phase_only ? 1'($urandom) : 1'b0;
       head_rx_i <= 16'($urandom);
       head_rx_q <= 16'($urandom);
     end
@@ -355,13 +372,58 @@ module echo_chain_tb;
     while ((cycle + 1 - rx_zero) % 2 != parity)
       wait_cycles(1);
     restart = 0;
-    wait_cycles(262 + CROSSING_MARGIN + 16);
+    wait_cycles(262 + models[1].crossing_margin + 16);
     if (models[1].in_reset)
       bench_error("slice 1 did not leave reset");
     else if (!models[1].started || (models[1].rx0 - rx_zero) % 2 != 0)
       bench_error($sformatf("slice 1, reset ending on parity %0d, did not take up the upstream phase",
                             parity));
     csr_write(1, ADDR_CTRL, 32'h1);
+  endtask
+
+  // Core reset of the head alone while both slices render, its rx_valid
+  // high on the sample phase only. The reset ends in a cycle of the given
+  // parity, and with CTRL.HEAD kept the head's beats must carry slice 1's
+  // taps to the tail again without a CTRL write.
+  task automatic restart_head(int parity);
+    longint beats;
+    head_restart = 1;
+    wait_cycles(30);
+    while ((cycle + 1 - rx_zero) % 2 != parity)
+      wait_cycles(1);
+    head_restart = 0;
+    wait_cycles(262 + models[0].crossing_margin + 16);
+    if (models[0].in_reset) begin
+      bench_error("slice 0 did not leave reset");
+      return;
+    end
+    if (!models[0].started || (models[0].rx0 - rx_zero) % 2 != 0)
+      bench_error($sformatf("slice 0, reset ending on parity %0d, did not start on the sample phase", parity));
+    beats = 0;
+    repeat (400) begin
+      @(tick);
+      if (casc_out_valid[1] === 1'b1 && casc_out_data[1] !== '0)
+        beats++;
+    end
+    if (beats == 0)
+      bench_error($sformatf("slice 1's taps did not reach the tail after the head's reset ending on parity %0d",
+                            parity));
+    csr_check(0, ADDR_CTRL);
+  endtask
+
+  task automatic test_head_reset();
+    phase_only = 1;
+    for (int chirp = 0; chirp < 3; chirp++) begin
+      if (chirp > 0)
+        restart_head(chirp - 1);
+      send_table(0, $urandom_range(1, 256));
+      send_table(1, $urandom_range(1, 256));
+      wait_cycles(SORT_BOUND + 300);
+      strobe_cycles.push_back(cycle + 2);
+      wait_cycles(400);
+    end
+    csr_write(0, ADDR_CTRL, 32'h3);
+    wait_cycles(400);
   endtask
 
   // ==========================================================================
@@ -373,15 +435,19 @@ module echo_chain_tb;
       models[slice] = new(int'(echo_pkg::LANES), $sformatf("slice %0d", slice));
     #1;
     void'($urandom(seed));
+    for (int slice = 0; slice < SLICES; slice++)
+      models[slice].set_periods(clk_period_ns, cfg_period_ns);
     @(tick);
 
     // both resets, then each slice's role
-    wait_cycles(48);
+    wait_cycles(models[0].power_up_cycles());
     rst_request = 0;
     @(posedge cfg_clk);
     #1;
     cfg_rst_n = 1'b1;
-    wait_cycles(260 + CROSSING_MARGIN + 16);
+    for (int slice = 0; slice < SLICES; slice++)
+      models[slice].configuration_reset();
+    wait_cycles(260 + models[0].crossing_margin + 16);
     if (models[0].in_reset || models[1].in_reset)
       bench_error("a slice did not leave reset");
     csr_write(0, ADDR_CTRL, 32'h3);
@@ -390,23 +456,29 @@ module echo_chain_tb;
     head_casc_on = 1;
     rx_run = 1;
 
-    // a new table for each slice every chirp, and slice 1 restarted alone
-    // before the second and third
-    for (int chirp = 0; chirp < chirps; chirp++) begin
-      if (chirp == 1 || chirp == 2)
-        restart_slice(chirp - 1);
-      send_table(0, $urandom_range(1, 256));
-      send_table(1, $urandom_range(1, 256));
-      wait_cycles(SORT_BOUND + 300);
-      strobe_cycles.push_back(cycle + 2);
-      wait_cycles(400);
+    // A new table for each slice every chirp. Slice 1 is restarted alone
+    // before the second and third, or the head in the head_reset run.
+    if (test_name == "head_reset") begin
+      test_head_reset();
+    end else if (test_name == "chain") begin
+      for (int chirp = 0; chirp < chirps; chirp++) begin
+        if (chirp == 1 || chirp == 2)
+          restart_slice(chirp - 1);
+        send_table(0, $urandom_range(1, 256));
+        send_table(1, $urandom_range(1, 256));
+        wait_cycles(SORT_BOUND + 300);
+        strobe_cycles.push_back(cycle + 2);
+        wait_cycles(400);
+      end
+    end else begin
+      bench_error($sformatf("unknown test %s", test_name));
     end
 
     for (int slice = 0; slice < SLICES; slice++)
       for (int counter = 0; counter < COUNTERS; counter++)
         csr_check(slice, ADDR_COUNTER_BASE + 10'(counter));
     wait_cycles(40);
-    $display("chain: %0d cycles, %0d records, %0d and %0d values limited", cycle, records_accepted,
+    $display("%s: %0d cycles, %0d records, %0d and %0d values limited", test_name, cycle, records_accepted,
              models[0].saturated_values, models[1].saturated_values);
     finish_run();
   end

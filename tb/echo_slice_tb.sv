@@ -18,6 +18,7 @@ module echo_slice_tb;
   string  test_name     = "workload";
   int     seed          = 1;
   longint cycle_limit   = 400000;
+  bit     phase_only    = 0;
 
   logic clk     = 1'b0;
   logic cfg_clk = 1'b0;
@@ -27,6 +28,7 @@ module echo_slice_tb;
     void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    phase_only = $test$plusargs("phase_only");
   end
 
   // Half periods are split on the picosecond grid so that the period is exact.
@@ -207,12 +209,21 @@ module echo_slice_tb;
   longint  records_accepted    = 0;
   bit      stream_noise        = 1;
 
+  longint  accept_cycles[$];
+  bit      log_accepts         = 0;
+
   // chirp strobes, by cycle
   longint  strobe_cycles[$];
 
   // outputs of the last cycle, as the cycle loop saw them
   bit           seen_valid = 0;
   logic [255:0] seen_data  = '0;
+
+  // probes: the cycle in which a CTRL write reached the core, and the first
+  // cycle of the last core reset
+  longint  ctrl_write_core_cycle = -1;
+  longint  core_rst_cycle        = -1;
+  bit      core_rst_seen         = 0;
 
   // figures measured at the ports
   longint  first_nonzero_cycle = -1;
@@ -327,9 +338,24 @@ module echo_slice_tb;
     end
 `endif
 
+    // The port refuses every record while the core reset acts (review
+    // finding K1). The check names an RTL net, so only the project's own
+    // builds compile it. Three edges let a random start settle.
+`ifdef DESIGN_PROBES
+    if (cycle >= 3 && dut.u_core_reset.core_rst === 1'b1 && scat_ready !== 1'b0)
+      bench_error("scat_ready high while the core reset is active");
+    if (dut.u_csr_port.write_command === 1'b1 && dut.u_csr_port.held_address == ADDR_CTRL)
+      ctrl_write_core_cycle = cycle;
+    if (dut.u_core_reset.core_rst === 1'b1 && !core_rst_seen)
+      core_rst_cycle = cycle;
+    core_rst_seen = (dut.u_core_reset.core_rst === 1'b1);
+`endif
+
     // stream handshake of the cycle that ends
     if (scat_valid && scat_ready === 1'b1 && stream_data.size() > 0) begin
       records_accepted++;
+      if (log_accepts)
+        accept_cycles.push_back(cycle);
       if (stream_last[0])
         last_accept_cycle = cycle;
       void'(stream_data.pop_front());
@@ -381,8 +407,10 @@ module echo_slice_tb;
     end
     // A slice that is not the head starts its cadence only after a cycle
     // with no upstream beat, so the cycle before sample 0 carries none.
+    // With phase_only every sample falls in an even cycle, and rx_valid is
+    // 0 in every odd one, as the head's rx_valid must be.
     if (!rx_started && rx_run && !rx_through) begin
-      if (rx_armed) begin
+      if (rx_armed && (!phase_only || next % 2 == 0)) begin
         rx_started = 1;
         rx_zero = next;
       end
@@ -396,11 +424,11 @@ module echo_slice_tb;
       rx_i <= value_i;
       rx_q <= value_q;
     end else if (!rx_started && rx_run && rx_through) begin
-      rx_valid <= 1'b1;
+      rx_valid <= !phase_only || next % 2 == 0;
       rx_i <= 16'($urandom);
       rx_q <= 16'($urandom);
     end else if (rx_started || rx_noise) begin
-      rx_valid <= 1'($urandom);
+      rx_valid <= (!phase_only || !rx_started && next % 2 == 0) && 1'($urandom);
       rx_i <= 16'($urandom);
       rx_q <= 16'($urandom);
     end else begin
@@ -440,6 +468,10 @@ module echo_slice_tb;
   bit     port_pending    = 0;
   bit     port_armed      = 1;
   bit     last_ack        = 0;
+
+  // the last access that was acknowledged, and who the model said answers
+  longint access_start    = -1;
+  int     access_side     = 0;
 
   always @(posedge cfg_clk) begin
     cfg_cycle++;
@@ -583,6 +615,8 @@ module echo_slice_tb;
     csr_wdata = $urandom;
 
     side = model.answer_side(start, ack_cycle);
+    access_start = start;
+    access_side = side;
     // The port's own reset ends two or three cycles after cfg_rst_n rises.
     if (start_cfg < cfg_reset_cycle + 4) begin
       if (waited > 16)
@@ -778,14 +812,15 @@ module echo_slice_tb;
   task automatic power_up();
     rst_request = 1;
     cfg_rst_n = 1'b0;
-    wait_cycles(48);
+    model.configuration_reset_start();
+    wait_cycles(model.power_up_cycles());
     rst_request = 0;
     @(posedge cfg_clk);
     #1;
     cfg_rst_n = 1'b1;
     model.configuration_reset();
     wait_ready();
-    wait_cycles(CROSSING_MARGIN + 16);
+    wait_cycles(model.crossing_margin + 16);
   endtask
 
   // Core reset alone. The sample source keeps toggling while it acts.
@@ -798,7 +833,7 @@ module echo_slice_tb;
     rst_request = 0;
     wait_ready();
     if (settle)
-      wait_cycles(CROSSING_MARGIN + 16);
+      wait_cycles(model.crossing_margin + 16);
   endtask
 
   task automatic configure(bit head, bit enable, logic [7:0] chan_en);
@@ -1276,11 +1311,10 @@ module echo_slice_tb;
 
   localparam logic [9:0] ADDR_OVERFLOW = ADDR_COUNTER_BASE + 10'(OVERFLOW);
 
-  // The table of the EMPTY sweep sorts in 543 cycles, about 51 cfg_clk
-  // cycles. A write raised after EMPTY_EDGE edges reaches the core a few
-  // cycles after the next edge.
-  localparam int EMPTY_EDGE   = 51;
+  // A write raised empty_edge cfg_clk edges after the reference edge of
+  // the EMPTY sweep reaches the core a few cycles after the next edge.
   localparam int EMPTY_SHIFTS = 16;
+  int            empty_edge   = 51;
 
   task automatic test_tables();
     bit          acked;
@@ -1448,6 +1482,11 @@ module echo_slice_tb;
     send_table(records, 1, 0);
     wait_stream_empty();
     wait_sorted(measured);
+
+    // The edge count follows the sort time and the clock ratio, so that the
+    // first round's write lands about 8 cycles after the end of the sort and
+    // the rounds step it back across that cycle.
+    empty_edge = int'($floor((measured + 10) * clk_period_ns / cfg_period_ns + 0.5)) - 1;
     for (int round = 0; round < 2 * EMPTY_SHIFTS; round++) begin
       longint reference;
       strobe();
@@ -1465,7 +1504,7 @@ module echo_slice_tb;
       wait_stream_empty();
       race_end = last_accept_cycle + measured;
       strobe_at(race_end);
-      while (cfg_cycle < reference + EMPTY_EDGE) begin
+      while (cfg_cycle < reference + empty_edge) begin
         @(posedge cfg_clk);
         #1;
       end
@@ -1625,12 +1664,12 @@ module echo_slice_tb;
   endtask
 
   // Returns 1 ns after a cfg_clk edge from which the port's start edge of a
-  // write raised EMPTY_EDGE edges later lies a fixed number of clk edges
+  // write raised empty_edge edges later lies a fixed number of clk edges
   // ahead. The count depends on where the edge falls in its clk period, so
   // edges are skipped until it has its usual value.
   function automatic int edges_ahead(real phase);
     real span;
-    span = (EMPTY_EDGE + 1) * cfg_period_ns;
+    span = (empty_edge + 1) * cfg_period_ns;
     return int'($floor((phase + span) / clk_period_ns)) - int'($floor((phase + 1.0) / clk_period_ns));
   endfunction
 
@@ -1680,6 +1719,9 @@ module echo_slice_tb;
     wait_stream_empty();
     wait_sorted(sort_cycles);
     strobe();
+
+    // tap count while the strobe is held
+    csr_check(ADDR_SCENE_STATUS);
     start_samples(SAMPLES_RANDOM, 0);
 
     // channel 2 is zero until input sample 0 reaches delay 1,022
@@ -1698,6 +1740,257 @@ module echo_slice_tb;
     if (n_first == 0)
       bench_error("channel 2 stayed zero after the delay line filled");
     wait_cycles(200);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: core reset in mid-table
+  // ==========================================================================
+
+  // Records of gain at most 63/128, with one at 63/64 in the given place.
+  // Delays stay under 64, so that every kept tap renders soon after a switch.
+  function automatic void weak_table(int size, int strongest, output record_t records[$]);
+    records = {};
+    for (int index = 0; index < size; index++)
+      records.push_back(make_record($urandom_range(0, 63), $urandom_range(0, 7), $urandom_range(1, 63),
+                                    $urandom_range(1, 3), 24'($urandom), 16'($urandom)));
+    records[strongest] = make_record(33, 5, 63, 0, 24'h01C000, 16'h2400);
+  endfunction
+
+  // Cycles in which a beat carried a nonzero value.
+  task automatic count_nonzero(longint cycles, output longint beats);
+    beats = 0;
+    repeat (cycles) begin
+      @(tick);
+      if (seen_valid && seen_data !== '0)
+        beats++;
+    end
+  endtask
+
+  // A complete table after the remainder, which must be rendered.
+  task automatic whole_table_rendered(string name);
+    record_t records[$];
+    int      sort_cycles;
+    longint  beats;
+    weak_table(100, 57, records);
+    send_table(records, 1, 0);
+    wait_stream_empty();
+    wait_sorted(sort_cycles);
+    strobe();
+    wait_cycles(100);
+    csr_check(ADDR_SCENE_STATUS);
+    count_nonzero(400, beats);
+    if (beats == 0)
+      bench_error($sformatf("%s: the whole table after the remainder was not rendered", name));
+  endtask
+
+  // The remainder streams in after the reset and must form no table, so
+  // the strobe finds no set and the head slice sends zeros.
+  task automatic remainder_discarded(string name);
+    longint beats;
+    wait_stream_empty();
+    wait_cycles(20);
+    csr_check(ADDR_SCENE_STATUS);
+    wait_cycles(SORT_BOUND + 100);
+    csr_check(ADDR_SCENE_STATUS);
+    start_samples(SAMPLES_RANDOM, 1);
+    strobe();
+    wait_cycles(100);
+    csr_check(ADDR_SCENE_STATUS);
+    csr_check(ADDR_COUNTER_BASE + NOT_READY);
+    count_nonzero(300, beats);
+    if (beats != 0)
+      bench_error($sformatf("%s: %0d beats rendered after the remainder", name, beats));
+  endtask
+
+  task automatic test_reset_mid_table();
+    record_t records[$];
+    record_t rest[$];
+    int      sort_cycles;
+    longint  beats;
+
+    cycle_limit = 100000;
+    power_up();
+    configure(1, 1, 8'hFF);
+    start_samples(SAMPLES_RANDOM, 1);
+
+    // a set renders before the reset
+    weak_table(20, 3, records);
+    send_table(records, 1, 0);
+    wait_stream_empty();
+    wait_sorted(sort_cycles);
+    strobe();
+    wait_cycles(200);
+
+    // Core reset after record 30 of 100, the strongest being record 10. The
+    // sender holds record 31 through the reset, then sends the rest.
+    weak_table(100, 9, records);
+    rest = records[30:99];
+    records = records[0:29];
+    send_table(records, 0, 0);
+    wait_stream_empty();
+    wait_cycles(10);
+    rst_request = 1;
+    rx_noise = 1;
+    wait_cycles(40);
+    send_table(rest, 1, 0);
+    rx_noise = 0;
+    rst_request = 0;
+    wait_ready();
+    wait_cycles(model.crossing_margin + 16);
+    configure(1, 1, 8'hFF);
+    remainder_discarded("reset in an open table");
+    whole_table_rendered("reset in an open table");
+
+    // core reset while the rest of a table closed by a strobe is discarded
+    weak_table(60, 4, records);
+    rest = records[20:59];
+    records = records[0:19];
+    send_table(records, 0, 0);
+    wait_stream_empty();
+    strobe();
+    records = rest[0:9];
+    rest = rest[10:39];
+    send_table(records, 0, 0);
+    wait_stream_empty();
+    csr_check(ADDR_COUNTER_BASE + INCOMPLETE);
+    wait_cycles(10);
+    rst_request = 1;
+    rx_noise = 1;
+    wait_cycles(40);
+    send_table(rest, 1, 0);
+    rx_noise = 0;
+    rst_request = 0;
+    wait_ready();
+    wait_cycles(model.crossing_margin + 16);
+    csr_check(ADDR_CTRL);
+    configure(1, 1, 8'hFF);
+    remainder_discarded("reset in a discarded remainder");
+    whole_table_rendered("reset in a discarded remainder");
+
+    // Both resets together, as at power-up: the ingest starts idle, so the
+    // remainder forms a table, and CTRL.HEAD is cleared.
+    weak_table(100, 9, records);
+    rest = records[30:99];
+    records = records[0:29];
+    send_table(records, 0, 0);
+    wait_stream_empty();
+    wait_cycles(10);
+    fork
+      power_up();
+      begin
+        wait_cycles(30);
+        send_table(rest, 1, 0);
+      end
+    join
+    csr_check(ADDR_CTRL);
+    wait_stream_empty();
+    wait_sorted(sort_cycles);
+    csr_check(ADDR_SCENE_STATUS);
+    configure(1, 1, 8'hFF);
+    start_samples(SAMPLES_RANDOM, 1);
+    strobe();
+    wait_cycles(100);
+    count_nonzero(300, beats);
+    if (beats == 0)
+      bench_error("after both resets the remainder was not rendered");
+
+    // A record taken as a core reset begins belongs to the table that the
+    // reset finds. The first record of a table, or the scat_last of an open
+    // one, is put on the bus at each offset from the fall of rst_n, before
+    // and after scat_ready falls.
+    for (int offset = 0; offset < 5; offset++)
+      for (int last = 0; last < 2; last++) begin
+        weak_table(20, 6, records);
+        rest = records;
+        if (last) begin
+          rest = records[19:19];
+          records = records[0:18];
+          send_table(records, 0, 0);
+          wait_stream_empty();
+        end
+        wait_cycles(10);
+        rst_request = 1;
+        wait_cycles(offset);
+        send_table(rest, 1, 0);
+        wait_cycles(40);
+        rst_request = 0;
+        wait_ready();
+        wait_cycles(model.crossing_margin + 16);
+        csr_write(ADDR_CTRL, 32'h3);
+        wait_stream_empty();
+        wait_cycles(20);
+        csr_check(ADDR_SCENE_STATUS);
+        wait_sorted(sort_cycles);
+        start_samples(SAMPLES_RANDOM, 1);
+        strobe();
+        wait_cycles(100);
+        csr_check(ADDR_SCENE_STATUS);
+        csr_check(ADDR_COUNTER_BASE + NOT_READY);
+      end
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: strobe while the sorter runs and a set waits
+  // ==========================================================================
+
+  task automatic test_strobe_in_sort();
+    record_t records[$];
+    int      sort_cycles;
+    int      measured;
+    longint  complete;
+
+    cycle_limit = 30000;
+    power_up();
+    configure(1, 1, 8'hFF);
+    start_samples(SAMPLES_RANDOM, 1);
+
+    // T_sort of a 64-record table, known for the strobes below
+    random_table(64, 1, records);
+    send_table(records, 1, 0);
+    wait_stream_empty();
+    wait_sorted(measured);
+    strobe();
+    wait_cycles(200);
+
+    // an empty set waits: the strobe takes it and the sorted set waits after
+    csr_write(ADDR_TABLE_CMD, 32'h1);
+    wait_cycles(20);
+    random_table(64, 1, records);
+    model.expect_sort_cycles(measured);
+    send_table(records, 1, 0);
+    wait_stream_empty();
+    complete = last_accept_cycle;
+    strobe_at(complete + measured / 2);
+    wait_until(complete + measured / 2 + 40);
+    csr_check(ADDR_SCENE_STATUS);
+    csr_check(ADDR_COUNTER_BASE + NOT_READY);
+    wait_sorted(sort_cycles);
+    csr_check(ADDR_SCENE_STATUS);
+    csr_check(ADDR_COUNTER_BASE + REPLACED);
+    strobe();
+    wait_cycles(200);
+
+    // an older sorted set waits: the strobe takes it
+    random_table(64, 1, records);
+    send_table(records, 1, 0);
+    wait_stream_empty();
+    wait_sorted(sort_cycles);
+    random_table(64, 1, records);
+    model.expect_sort_cycles(measured);
+    send_table(records, 1, 0);
+    wait_stream_empty();
+    complete = last_accept_cycle;
+    strobe_at(complete + measured / 2);
+    wait_until(complete + measured / 2 + 40);
+    csr_check(ADDR_SCENE_STATUS);
+    csr_check(ADDR_COUNTER_BASE + NOT_READY);
+    wait_sorted(sort_cycles);
+    csr_check(ADDR_SCENE_STATUS);
+    csr_check(ADDR_COUNTER_BASE + REPLACED);
+    strobe();
+    wait_cycles(300);
     check_registers();
   endtask
 
@@ -1871,13 +2164,14 @@ module echo_slice_tb;
     logic [31:0] value;
     logic [9:0]  unused[6];
 
-    cycle_limit = 30000;
+    cycle_limit = 60000;
     unused = '{10'h007, 10'h00F, 10'h016, 10'h01F, 10'h200, 10'h3FF};
 
     // during the core's power-up reset the configuration side answers
     rst_request = 1;
     cfg_rst_n = 1'b0;
-    wait_cycles(20);
+    model.configuration_reset_start();
+    wait_cycles(model.power_up_cycles());
     @(posedge cfg_clk);
     #1;
     cfg_rst_n = 1'b1;
@@ -1941,6 +2235,11 @@ module echo_slice_tb;
         csr_check(address);
     end
     check_registers();
+
+    // a CTRL write that meets a core reset, and accesses at the crossing margin
+    head_write_sweep();
+    crossing_edges();
+    check_registers();
   endtask
 
   // ==========================================================================
@@ -1955,7 +2254,7 @@ module echo_slice_tb;
     int          polls;
     bit          seen_in_reset;
 
-    cycle_limit = 40000;
+    cycle_limit = 90000;
     power_up();
     configure(0, 1, 8'h3F);
     random_table(12, 1, records);
@@ -2029,7 +2328,7 @@ module echo_slice_tb;
     csr_read(ADDR_STATUS, value);
     if (value[1] !== 1'b0)
       bench_error("STATUS.ACCESS_IN_RESET set by a core access after CORE_IN_RESET read 0");
-    wait_cycles(CROSSING_MARGIN + 16);
+    wait_cycles(model.crossing_margin + 16);
 
     // normal work resumes
     configure(0, 1, 8'hFF);
@@ -2053,7 +2352,7 @@ module echo_slice_tb;
     rx_run = 1;
     strobe_at(cycle + 100);
     wait_ready();
-    wait_cycles(CROSSING_MARGIN + 16);
+    wait_cycles(model.crossing_margin + 16);
     casc_kind = CASCADE_RANDOM;
     rx_through = 0;
     configure(0, 1, 8'hFF);
@@ -2065,6 +2364,13 @@ module echo_slice_tb;
     wait_sorted(sort_cycles);
     strobe();
     wait_cycles(400);
+    check_registers();
+
+    // rst_n low across one clk edge as a record is offered, in a head slice
+    casc_kind = CASCADE_OFF;
+    core_reset(40);
+    configure(1, 1, 8'hFF);
+    one_edge_resets();
     check_registers();
   endtask
 
@@ -2107,7 +2413,7 @@ module echo_slice_tb;
     int          held_empty;
     int          held_clear;
 
-    cycle_limit = 120000;
+    cycle_limit = 160000;
     power_up();
     configure(0, 1, 8'hFF);
     random_table(16, 0, records);
@@ -2258,6 +2564,13 @@ module echo_slice_tb;
     strobe();
     wait_cycles(200);
     check_registers();
+
+    // configuration and core resets that partly overlap, in either order,
+    // after a core reset that stops the cadence
+    casc_kind = CASCADE_OFF;
+    core_reset(40);
+    reset_overlaps();
+    check_registers();
   endtask
 
   localparam int HOLD_DELAYS       = 5;
@@ -2280,6 +2593,7 @@ module echo_slice_tb;
     #1;
     cfg_abandon = 1;
     cfg_rst_n = 1'b0;
+    model.configuration_reset_start();
     repeat (length) @(posedge cfg_clk);
     #1;
     cfg_rst_n = 1'b1;
@@ -2293,6 +2607,424 @@ module echo_slice_tb;
       bench_error($sformatf("REPLACED_COUNT read %0d, expected %0d to %0d", value,
                             model.counter_low[REPLACED], model.counter_high[REPLACED]));
     model.settle_counter(REPLACED, value);
+  endtask
+
+  // ==========================================================================
+  // Placing events against cfg_clk edges
+  // ==========================================================================
+
+  // The bench cycle 1 ns after the given cfg_clk edge, numbered as cfg_cycle
+  // counts, or -1 where that instant lies within 5 ps of a clk edge. Both
+  // clocks run on the picosecond grid, so the count is exact.
+  function automatic longint cycle_after_cfg_edge(longint edge_number);
+    longint clk_ps;
+    longint first_ps;
+    longint cfg_ps;
+    longint since;
+    clk_ps = longint'($floor(clk_period_ns * 1000.0 + 0.5));
+    first_ps = clk_ps - longint'($floor(clk_period_ns * 500.0));
+    cfg_ps = longint'($floor(cfg_period_ns * 1000.0 + 0.5));
+    since = 300 + cfg_ps / 2 + (edge_number - 1) * cfg_ps + 1000 - first_ps;
+    if (since % clk_ps < 5 || since % clk_ps > clk_ps - 5)
+      return -1;
+    return since / clk_ps + 1;
+  endfunction
+
+  // A cfg_clk edge at least `ahead` cycles from now, and the cycle 1 ns after it.
+  function automatic void plan_cfg_edge(longint ahead, output longint edge_number, output longint at);
+    edge_number = cfg_cycle + longint'($ceil(real'(ahead) * clk_period_ns / cfg_period_ns)) + 1;
+    while (cycle_after_cfg_edge(edge_number) < 0)
+      edge_number++;
+    at = cycle_after_cfg_edge(edge_number);
+  endfunction
+
+  // Returns 1 ns after the given cfg_clk edge, which must lie ahead.
+  task automatic wait_cfg_edge(longint edge_number, longint at);
+    while (cfg_cycle < edge_number) begin
+      @(posedge cfg_clk);
+      #1;
+    end
+    if (cfg_cycle != edge_number || cycle != at)
+      bench_error($sformatf("cfg_clk edge %0d reached at cycle %0d, planned for edge %0d at cycle %0d",
+                            cfg_cycle, cycle, edge_number, at));
+  endtask
+
+  // rst_n is driven low from the edge after the current one, so that the
+  // first edge to sample it low is the given one.
+  task automatic reset_from(longint first_low);
+    wait_until(first_low - 1);
+    rst_request = 1;
+  endtask
+
+  task automatic reset_until(longint first_high);
+    wait_until(first_high - 1);
+    rst_request = 0;
+  endtask
+
+  // Polls STATUS until CORE_IN_RESET reads 0 after the reset has ended.
+  task automatic wait_core_seen_up();
+    logic [31:0] value;
+    int          polls;
+    wait_ready();
+    polls = 0;
+    do begin
+      csr_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[0] && polls < 20);
+    if (value[0])
+      bench_error("STATUS.CORE_IN_RESET did not fall after the core reset");
+  endtask
+
+  // ==========================================================================
+  // Core reset across one clock edge (review finding K1)
+  // ==========================================================================
+
+  // The last edge at which a record is taken, counted from E0.
+  localparam int RESET_TAKES = 2;
+
+  // rst_n is low at exactly one clk edge, E0, while the first record of a
+  // table is offered from edge E0 + offset on. Up to E0 + 2 the record is
+  // taken and belongs to the state that the reset finds, so the rest of its
+  // table is discarded, or a one-record table is lost. From E0 + 3 it waits
+  // through the initialization and starts a whole table.
+  task automatic one_edge_reset(int offset, bit single);
+    record_t     records[$];
+    longint      first_low;
+    longint      taken;
+    longint      beats;
+    logic [31:0] value;
+    bit          kept;
+    string       name;
+
+    weak_table(single ? 1 : 30, 0, records);
+    name = {"one-edge reset, first record offered from ", edge_text(offset)};
+    if (single)
+      name = {"one-edge reset, one-record table offered from ", edge_text(offset)};
+    wait_stream_empty();
+    wait_cycles(10);
+    accept_cycles = {};
+    log_accepts = 1;
+    first_low = cycle + 4;
+    while (cycle < first_low + 4) begin
+      if (cycle == first_low - 1)
+        rst_request = 1;
+      if (cycle == first_low)
+        rst_request = 0;
+      if (cycle == first_low + offset - 1)
+        send_table(records, 1, 0);
+      @(tick);
+    end
+    wait_ready();
+    wait_stream_empty();
+    log_accepts = 0;
+    if (accept_cycles.size() == 0) begin
+      bench_error($sformatf("%s: no record taken", name));
+      return;
+    end
+    taken = accept_cycles[0] - first_low;
+    kept = offset > RESET_TAKES;
+    if (kept)
+      $display("%s: taken at %s, table kept", name, edge_text(taken));
+    else
+      $display("%s: taken at %s, table lost", name, edge_text(taken));
+    if (offset <= RESET_TAKES && taken != offset)
+      bench_error($sformatf("%s: taken at %s", name, edge_text(taken)));
+    if (offset > RESET_TAKES && taken < 258)
+      bench_error($sformatf("%s: taken at %s, during the reset", name, edge_text(taken)));
+
+    // Once any sort of the table would be over, the set must be there, or
+    // not, before the strobe.
+    wait_cycles(model.crossing_margin + 16);
+    csr_write(ADDR_CTRL, 32'h3);
+    wait_cycles(SORT_BOUND + 100);
+    csr_probe(ADDR_SCENE_STATUS, value);
+    if (value[0] !== kept || value[1] !== 1'b0)
+      bench_error($sformatf("%s: SCENE_STATUS read %h, expected %0d sets waiting", name, value, kept));
+    csr_check(ADDR_SCENE_STATUS);
+    start_samples(SAMPLES_RANDOM, 1);
+    strobe();
+    wait_cycles(100);
+    csr_check(ADDR_COUNTER_BASE + NOT_READY);
+    count_nonzero(300, beats);
+    if (kept && beats == 0)
+      bench_error($sformatf("%s: the table was not rendered", name));
+    if (!kept && beats != 0)
+      bench_error($sformatf("%s: %0d beats rendered from a table the reset discarded", name, beats));
+  endtask
+
+  function automatic string edge_text(longint offset);
+    if (offset < 0)
+      return $sformatf("E0%0d", offset);
+    return $sformatf("E0+%0d", offset);
+  endfunction
+
+  task automatic one_edge_resets();
+    int offsets[6] = '{2, -1, 0, 1, 3, 4};
+    for (int single = 0; single < 2; single++)
+      foreach (offsets[index])
+        one_edge_reset(offsets[index], single);
+  endtask
+
+  task automatic test_one_edge_reset();
+    cycle_limit = 80000;
+    power_up();
+    configure(1, 1, 8'hFF);
+    one_edge_resets();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // CTRL write that meets a core reset (review finding K2)
+  // ==========================================================================
+
+  // The first clk edge after the given cfg_clk edge.
+  function automatic longint clk_edge_after_cfg_edge(longint edge_number);
+    longint clk_ps;
+    longint first_ps;
+    longint cfg_ps;
+    clk_ps = longint'($floor(clk_period_ns * 1000.0 + 0.5));
+    first_ps = clk_ps - longint'($floor(clk_period_ns * 500.0));
+    cfg_ps = longint'($floor(cfg_period_ns * 1000.0 + 0.5));
+    return (300 + cfg_ps / 2 + (edge_number - 1) * cfg_ps - first_ps) / clk_ps + 1;
+  endfunction
+
+  // A write that flips CTRL.HEAD starts at a cfg_clk edge, and rst_n is
+  // first sampled low from 8 cycles before the first clk edge after it to
+  // 24 cycles after, so that the reset acts from before the write reaches
+  // the core to about 25 cycles after. A write answered with
+  // ACCESS_IN_RESET may have set HEAD. One answered by the core must have.
+  task automatic head_write_sweep();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit          acked;
+    bit          head_before;
+    int          dropped_set;
+    int          answered_in_reset;
+    string       distance;
+    string       answer;
+
+    dropped_set = 0;
+    answered_in_reset = 0;
+    for (int offset = -8; offset <= 24; offset++) begin
+      longint edge_number;
+      longint raised;
+      longint start_edge;
+      csr_read(ADDR_CTRL, value);
+      head_before = value[1];
+      csr_write(ADDR_STATUS, 32'h2);
+      plan_cfg_edge(4, edge_number, raised);
+      start_edge = clk_edge_after_cfg_edge(edge_number + 1);
+      ctrl_write_core_cycle = -1;
+      fork
+        begin
+          wait_cfg_edge(edge_number, raised);
+          csr_now(1, ADDR_CTRL, {30'b0, !head_before, 1'b1}, unused, acked);
+        end
+        begin
+          reset_from(start_edge + offset);
+          wait_cycles(40);
+          rst_request = 0;
+        end
+      join
+      csr_read(ADDR_STATUS, status);
+      wait_core_seen_up();
+      csr_read(ADDR_CTRL, value);
+      distance = "";
+`ifdef DESIGN_PROBES
+      if (ctrl_write_core_cycle < 0)
+        distance = ", not taken by the core";
+      else
+        distance = $sformatf(", taken by the core %0d cycles before the reset acted",
+                             core_rst_cycle - ctrl_write_core_cycle);
+`endif
+      answer = "by the core";
+      if (status[1])
+        answer = "in reset";
+      $display("CTRL write, rst_n low %0d cycles after the access started%s: answered %s, HEAD read %0d (was %0d)",
+               offset, distance, answer, value[1], head_before);
+      if (status[1])
+        answered_in_reset++;
+      if (status[1] && value[1] != head_before)
+        dropped_set++;
+      if (!status[1] && value[1] == head_before)
+        bench_error("a CTRL write answered by the core before a core reset did not set HEAD");
+    end
+    $display("CTRL writes answered in reset: %0d, of which %0d set HEAD", answered_in_reset, dropped_set);
+    if (dropped_set == 0)
+      bench_error("no CTRL write answered in reset had set HEAD");
+  endtask
+
+  task automatic test_head_write();
+    cycle_limit = 60000;
+    power_up();
+    head_write_sweep();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Register access at the edge of the crossing margin
+  // ==========================================================================
+
+  // A read of CHAN_EN starts `from_fall` cycles after rst_n is first sampled
+  // low, or `from_end` cycles after scat_ready rises (from_fall < 0). The
+  // model's verdict must be `side`: 0 the core answers, 1 the configuration
+  // side, 2 either.
+  task automatic crossing_access(int from_fall, int from_end, int side);
+    longint      edge_number;
+    longint      raised;
+    longint      settle;
+    logic [31:0] value;
+    bit          acked;
+    string       place;
+
+    settle = model.ready_rise - model.reset_rise;
+    if (from_fall >= 0) begin
+      plan_cfg_edge(from_fall + 20, edge_number, raised);
+      reset_from(raised - from_fall);
+      place = $sformatf("%0d cycles after rst_n fell", from_fall);
+    end else begin
+      plan_cfg_edge(settle + from_end + 120, edge_number, raised);
+      reset_from(raised - from_end - settle - 60);
+      reset_until(raised - from_end - settle);
+      place = $sformatf("%0d cycles after scat_ready rose", from_end);
+    end
+    wait_cfg_edge(edge_number, raised);
+    csr_now(0, ADDR_CHAN_EN, '0, value, acked);
+    if (from_fall < 0 && model.ready_rise != raised - from_end)
+      bench_error($sformatf("scat_ready rose at cycle %0d, planned for %0d", model.ready_rise,
+                            raised - from_end));
+    $display("access %s (margin %0d): model says %s, CHAN_EN read %h", place, model.crossing_margin,
+             side_text(access_side), value);
+    if (access_start != raised || access_side != side)
+      bench_error($sformatf("access %s: started at cycle %0d with verdict %s, planned %0d with %s", place,
+                            access_start, side_text(access_side), raised, side_text(side)));
+    if (from_fall >= 0) begin
+      wait_cycles(20);
+      rst_request = 0;
+      wait_ready();
+    end
+    wait_cycles(model.crossing_margin + 16);
+    csr_check(ADDR_STATUS);
+    csr_write(ADDR_STATUS, 32'h2);
+  endtask
+
+  function automatic string side_text(int side);
+    case (side)
+      0:       return "core";
+      1:       return "configuration side";
+      default: return "either";
+    endcase
+  endfunction
+
+  task automatic crossing_edges();
+    crossing_access(model.crossing_margin - 1, -1, 2);
+    crossing_access(model.crossing_margin, -1, 1);
+    crossing_access(-1, model.crossing_margin, 2);
+    crossing_access(-1, model.crossing_margin + 1, 0);
+  endtask
+
+  task automatic test_crossing_edge();
+    cycle_limit = 20000;
+    power_up();
+    crossing_edges();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Configuration reset that partly overlaps a core reset
+  // ==========================================================================
+
+  // CTRL.HEAD is set, then cfg_rst_n is low for six cfg_clk cycles and
+  // rst_n for `length` cycles. cfg_first: rst_n falls `offset` cycles after
+  // cfg_rst_n rises. Otherwise cfg_rst_n falls `offset` cycles after the
+  // first edge that samples rst_n high. The model gives HEAD as cleared,
+  // kept or either, and the bench prints what it read.
+  task automatic reset_overlap(bit cfg_first, int offset, int length, ref int outcomes[3][2]);
+    logic [31:0] value;
+    longint      edge_number;
+    longint      raised;
+    int          verdict;
+    string       order;
+    string       outcome;
+
+    csr_write(ADDR_CTRL, 32'h3);
+    csr_check(ADDR_CTRL);
+    wait_cycles(20);
+    if (cfg_first) begin
+      plan_cfg_edge(length + 20, edge_number, raised);
+      fork
+        begin
+          wait_cfg_edge(edge_number, raised);
+          cfg_reset(6);
+        end
+        begin
+          reset_from(cycle_after_cfg_edge(edge_number + 6) + offset);
+          wait_cycles(length);
+          rst_request = 0;
+        end
+      join
+      order = "rst_n falls after cfg_rst_n rises";
+    end else begin
+      longint first_high;
+      first_high = cycle + 20 + length;
+      reset_from(first_high - length);
+      fork
+        reset_until(first_high);
+        begin
+          wait_until(first_high + offset);
+          cfg_rst_n = 1'b0;
+          model.configuration_reset_start();
+          repeat (6) @(posedge cfg_clk);
+          #1;
+          cfg_rst_n = 1'b1;
+          model.configuration_reset();
+        end
+      join
+      order = "cfg_rst_n falls after rst_n rises";
+    end
+    wait_ready();
+    verdict = model.reset_config;
+    wait_core_seen_up();
+    csr_read(ADDR_CTRL, value);
+    outcome = "cleared or kept";
+    if (verdict == 0)
+      outcome = "kept";
+    if (verdict == 1)
+      outcome = "cleared";
+    $display("overlap, %s by %0d: model says HEAD %s, read %0d", order, offset, outcome, value[1]);
+    outcomes[verdict][value[1]]++;
+  endtask
+
+  // offsets at which rst_n falls while cfg_rst_n is still low
+  localparam int OVERLAP_PINS[3] = '{-30, -10, 0};
+
+  // The model's undecided band lies between 4r and 5r + 3 cycles after
+  // cfg_rst_n rises, and between 2r - 2 and 3r + 2 cycles before rst_n
+  // rises, with r the ratio of the periods.
+  task automatic reset_overlaps();
+    real ratio;
+    int  outcomes[3][2];
+    ratio = cfg_period_ns / clk_period_ns;
+    outcomes = '{'{0, 0}, '{0, 0}, '{0, 0}};
+    foreach (OVERLAP_PINS[index])
+      reset_overlap(1, OVERLAP_PINS[index], 40, outcomes);
+    for (int offset = int'($floor(4.0 * ratio)) - 6; offset <= int'($ceil(5.0 * ratio)) + 8; offset += 2)
+      reset_overlap(1, offset, 40, outcomes);
+    for (int offset = -int'($ceil(3.0 * ratio)) - 8; offset <= -int'($floor(2.0 * ratio)) + 6; offset += 2)
+      reset_overlap(0, offset, 80, outcomes);
+    reset_overlap(0, -60, 80, outcomes);
+    $display("overlaps: HEAD cleared %0d, kept %0d, either and cleared %0d, either and kept %0d",
+             outcomes[1][0], outcomes[0][1], outcomes[2][0], outcomes[2][1]);
+    if (outcomes[1][0] == 0 || outcomes[0][1] == 0)
+      bench_error("the overlaps did not give both outcomes");
+  endtask
+
+  task automatic test_reset_overlap();
+    cycle_limit = 60000;
+    power_up();
+    reset_overlaps();
+    check_registers();
   endtask
 
   // ==========================================================================
@@ -2376,13 +3108,7 @@ module echo_slice_tb;
     #1;
     void'($urandom(seed));
 
-    // The model leaves register answers open for CROSSING_MARGIN cycles
-    // around a core reset, which must cover the synchronizer of
-    // CORE_IN_RESET (1 clk and 3 cfg_clk cycles) and the cfg_clk edge that
-    // starts an access.
-    if (CROSSING_MARGIN < 2.0 + 4.0 * cfg_period_ns / clk_period_ns)
-      bench_error($sformatf("a cfg_clk period of %0.1f ns is too long for the model's margin of %0d cycles",
-                            cfg_period_ns, CROSSING_MARGIN));
+    model.set_periods(clk_period_ns, cfg_period_ns);
     @(tick);
 
     case (test_name)
@@ -2396,6 +3122,12 @@ module echo_slice_tb;
       "core_reset":    test_core_reset();
       "cfg_reset":     test_cfg_reset();
       "random":        test_random();
+      "reset_mid_table": test_reset_mid_table();
+      "strobe_in_sort": test_strobe_in_sort();
+      "one_edge_reset": test_one_edge_reset();
+      "head_write":    test_head_write();
+      "crossing_edge": test_crossing_edge();
+      "reset_overlap": test_reset_overlap();
       default:         bench_error($sformatf("unknown test %s", test_name));
     endcase
 
