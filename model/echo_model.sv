@@ -362,6 +362,10 @@ package echo_model_pkg;
     bit [1:0] pending_old_enable_may;
     bit [1:0] pending_old_head_may;
 
+    // The rule of release 2.1's documents, that a write answered in a core
+    // reset is dropped, for the K2 case on both RTLs
+    bit dropped_write_kept_out;
+
     // figures kept for the bench
     longint strobes_switched;
     longint strobes_not_ready;
@@ -1430,7 +1434,7 @@ package echo_model_pkg;
         end else if (reset_after && reset_settled && reset_config == 2) begin
           head_may[0] = 1;
         end
-      end else if (!reset_after) begin
+      end else if (!reset_after || dropped_write_kept_out) begin
         enable = pending_old_enable;
         head = pending_old_head;
         enable_may = pending_old_enable_may;

@@ -175,15 +175,19 @@ sim-random-start: $(SIM_DIR)/slice.f
 # commit. The bench and model of this tree run on it with the ID version of
 # 2.1. K1 a needs the probe, and K1 b and the K2 sweep are judged at the
 # ports, as sign-off judges them. Each K1 case must fail on its own first
-# error line. The K2 fix is in the documents only, so the sweep is run for
-# its verdict and may pass.
+# error line. The K2 fix is in the documents and the model only, so the sweep
+# passes on 2.1 under the base's rule, and must fail under the rule that the
+# documents of 2.1 stated (a write answered in reset has no effect), which
+# +dropped_write_rule_2_1 gives the model. The base fails that way too
+# (make k2-rule-2.1-on-base).
 RELEASE_2_1   = 96f01552ba58df529318e9791aea70c62fbf61fc
 CASES_2_1_DIR = build/cases_on_2.1
 CASES_2_1_SRC = $(CASES_2_1_DIR)/src
 CASES_2_1_RTL = $(shell python3 -c "import json; print(' '.join('$(CASES_2_1_SRC)/' + f for f in json.load(open('$(CASES_2_1_SRC)/design.json'))['files']))" 2>/dev/null)
 CASES_2_1     = k1a:probes:reset_mid_table:scat_ready' high while the core reset is active' \
                 k1b:ports:one_edge_reset:'one-edge reset, first record offered from E0[+]2: SCENE_STATUS read' \
-                k2:ports:head_write:
+                k2:ports:head_write: \
+                k2_rule_2.1:ports:head_write,dropped_write_rule_2_1:'CTRL read'
 
 $(CASES_2_1_SRC)/design.json:
 	rm -rf $(CASES_2_1_SRC) && mkdir -p $(CASES_2_1_SRC)
@@ -205,7 +209,7 @@ cases-on-2.1: $(CASES_2_1_DIR)/probes/bench $(CASES_2_1_DIR)/ports/bench
 	for case in $(CASES_2_1); do \
 	  name=$${case%%:*}; rest=$${case#*:}; build=$${rest%%:*}; rest=$${rest#*:}; \
 	  run=$${rest%%:*}; expected=$${rest#*:}; log=$(CASES_2_1_DIR)/$$name.log; \
-	  $(CASES_2_1_DIR)/$$build/bench +test=$$run +period_ns=0.941 > $$log 2>&1; \
+	  $(CASES_2_1_DIR)/$$build/bench $$(echo +test=$$run | sed 's/,/ +/g') +period_ns=0.941 > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  first=$$(grep -m1 -E '^(ERROR|MODEL ERROR|%Error)' $$log); \
 	  echo "$$name ($$run, $$build): $${verdict:-no verdict}"; \
@@ -217,3 +221,15 @@ cases-on-2.1: $(CASES_2_1_DIR)/probes/bench $(CASES_2_1_DIR)/ports/bench
 	  fi; \
 	done; \
 	exit $$status
+
+# The same sweep on this tree's RTL under the rule of 2.1's documents must fail
+# too, since K2 changed no RTL.
+.PHONY: k2-rule-2.1-on-base
+k2-rule-2.1-on-base: $(BENCH_DIR)/slice/bench
+	@log=$(BENCH_DIR)/slice/k2_rule_2.1.log; \
+	$(BENCH_DIR)/slice/bench +test=head_write +dropped_write_rule_2_1 +period_ns=0.941 > $$log 2>&1; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	first=$$(grep -m1 -E '^(ERROR|MODEL ERROR|%Error)' $$log); \
+	echo "k2_rule_2.1 on the base (head_write, dropped_write_rule_2_1): $${verdict:-no verdict}"; \
+	[ -z "$$first" ] || echo "  first error: $$first"; \
+	case "$$verdict" in "BENCH FAIL"*) echo "$$first" | grep -q "CTRL read";; *) false;; esac

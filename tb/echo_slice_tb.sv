@@ -3105,6 +3105,7 @@ module echo_slice_tb;
   initial begin
     model = new(int'(echo_pkg::LANES));
     model.verbose = $test$plusargs("verbose");
+    model.dropped_write_kept_out = $test$plusargs("dropped_write_rule_2_1");
     #1;
     void'($urandom(seed));
 
