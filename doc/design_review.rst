@@ -273,3 +273,46 @@ enough for that state to reach the core while its own reset acts, which is a
 new rule for the chip (interface, section 7.4). H2 also makes the head's
 ``rx_valid`` a phase reference, because a head that restarts alone can only
 find the phase of the chain from it. H4 and H5 change no RTL.
+
+6 Findings against release 2.1
+==============================
+
+The change of release 2.1 (its RTL patch, its gate form in the ECO stage,
+the patched model and testbench and the interface's rules on resets) was read
+against the requirements by one reviewer who had no part in it. The gate
+forms give the patched RTL's next state, and with a core reset of two cycles
+or more the outcome follows the interface. The table below gives the two
+faults found, K1 and K2. Both are fixed in the RTL, documents and model of
+the next base (specification, section 15). K1 has a fault under
+``tests/faults`` that undoes the fix, which the named run must catch, and
+each case runs on the RTL of 2.1 in ``make cases-on-2.1``.
+
+==== ======== ======================================================== ================================================ =============================
+Id   Severity Failing case                                             Fix                                              Covered by
+==== ======== ======================================================== ================================================ =============================
+K1   medium   ``scat_ready`` is a register cleared by the core reset,  A third register after the reset synchronizer    bench assertion (probe build)
+              so it reads 1 in the reset's first cycle and a record    drives ``core_rst``, and ``scat_ready`` is       that ``scat_ready`` is 0 while
+              offered there is taken while the logic behind the port   cleared from the synchronizer's output, so it    the core reset is active,
+              is in reset. With ``rst_n`` low across one clock edge    is 0 in every cycle of a core reset of any       failing in reset_mid_table on
+              the reset lasts one cycle, the record is written during  length. ``in_valid`` and ``in_last`` are reset  2.1; one-edge reset with a
+              initialization with ``open_count`` 1, and the table is   again. The reset acts one cycle later than in    record offered (run
+              sorted where the interface and model discard it.         2.1 (interface, sections 4.2, 4.3 and 7.1).      core_reset, and
+                                                                                                                        one_edge_reset alone), failing
+                                                                                                                        on 2.1; the model fails any
+                                                                                                                        handshake after the reset
+                                                                                                                        acts; fault
+                                                                                                                        ready_from_core_reset
+K2   low      A CTRL write changing HEAD reaches the core shortly      No change of the RTL. The interface says that a  sweep of a CTRL write before
+              before a core reset acts. ``ctrl_head`` takes it, the    CTRL write answered with ACCESS_IN_RESET may     a core reset (run registers,
+              reset clears the acknowledge, and the configuration side have set CTRL.HEAD, and that the master writes   and head_write alone); under
+              answers with ACCESS_IN_RESET, which the interface called CTRL again once CORE_IN_RESET reads 0           the rule of 2.1's documents
+              a dropped write. Since 2.1 keeps HEAD through a core     (interface, section 8.1, and the table of        (+dropped_write_rule_2_1) it
+              reset, HEAD then holds the value that the master was     requests that meet). The model accepts either    fails on 2.1 and on the base
+              told was dropped.                                        value of HEAD after such a write.
+==== ======== ======================================================== ================================================ =============================
+
+In the K2 sweep on the base, writes that reached the core from 1 to 18
+cycles before the reset acted were answered in reset and still set HEAD (18
+of the 26 writes answered in reset), a wider window than the review's
+estimate of about 10 cycles. The K2 case passes on the RTL of 2.1 under the
+base's rule, since the fix changes no RTL.

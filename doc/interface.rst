@@ -387,6 +387,35 @@ the core reset acts for at least two cycles after ``rst_n`` rises. The overlap
 needed is three ``cfg_clk`` cycles and one cycle, less than four ``cfg_clk``
 cycles, and the fifth is margin.
 
+7.5 Resets that overlap in part
+-------------------------------
+
+A core reset clears CTRL.HEAD and starts the intake with no table open if it
+acts in a cycle in which the core sees the configuration side in reset. With
+r the ratio of the ``cfg_clk`` period to the ``clk`` period, the core sees
+the configuration side in reset from more than 2r + 1 and at most 3r + 3
+cycles after ``cfg_rst_n`` falls, until more than 4r and at most 5r + 2
+cycles after it rises. Its own reset acts as section 7.1 gives. Where the two
+spans overlap for every placement within these bounds, HEAD is cleared; where
+they overlap for none, it is kept; otherwise it may read either value. A
+table that is open while the outcome is undecided may likewise be discarded
+to its ``scat_last`` or not, so the scene processor should not send records
+while the resets overlap in part.
+
+The table below gives the bounds at 941 ps with ``cfg_clk`` at 10 ns, as
+the testbench's model applies them (each widened by one cycle). N counts
+cycles of ``clk``.
+
+======================================= ============= ============= ============
+Order                                   HEAD cleared  either value  HEAD kept
+======================================= ============= ============= ============
+``rst_n`` falls N cycles after          N up to 38    N from 39     N from 54
+``cfg_rst_n`` rises                                   to 53
+``cfg_rst_n`` falls N cycles before     N from 34     N from 19     N up to 18
+the first edge that samples ``rst_n``                 to 33
+high
+======================================= ============= ============= ============
+
 8 Register port
 ===============
 
