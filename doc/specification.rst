@@ -46,7 +46,8 @@ synchronizers behind a wrapper, as one request toggle from the configuration
 side with held address and data, and one acknowledge toggle from the core with
 held read data. Each reset is synchronized in its own domain by two flip-flops
 and then used synchronously, because no ASAP7 scan flip-flop has an
-asynchronous reset. Every clock-gate wrapper ORs its domain's synchronized
+asynchronous reset. In the next base one more register follows the core's
+synchronizer (section 15.1). Every clock-gate wrapper ORs its domain's synchronized
 reset into the enable, so that gated registers are reset too.
 
 The core's reset state (reset or initialization) is synchronized into the
@@ -373,6 +374,7 @@ Their timing is fixed here so that the units agree.
 Signal                From           Meaning
 ===================== ============== =================================================================
 core_rst              core_reset     synchronized core reset, active high
+core_rst_next         core_reset     the value of core_rst at the next edge (next base only)
 init_busy, init_addr  core_reset     initialization: writes zero to word init_addr of the delay line
                                      and counts memories, one word a cycle, 256 cycles
 word_cycle[2:0]       sample_in      word cycle; 0 is the write slot. It is held at 1 until the
