@@ -1052,3 +1052,25 @@ A metal-only release gives a new version as follows.
 A version with all eight bits of one value takes its other ties from a spare
 group, since the version cells then hold no tie of that value.
 
+
+15.3 Trial layout
+-----------------
+
+The base was laid out once with the flow and settings of 2.0, unchanged, at
+the same outline, pins and pin order (runs r36 and r39). It is the starting
+point of the recovery of power and area for release 3.0 and is not a
+release, so its views are not committed. The table below gives its main
+figures from the sign-off of run r36.
+
+=============================== ======================= =======================
+Figure                          941 ps                  800 ps
+=============================== ======================= =======================
+Setup WNS at SS and FF          +183.1 ps, +289.0 ps    +42.1 ps, +148.0 ps
+Hold WNS at SS and FF           +26.2 ps, +7.4 ps       +26.2 ps, +7.4 ps
+Power on the workload           52.5 mW                 58.8 mW
+Drop, VDD and VSS               0.669%, 0.685%          0.744%, 0.763%
+=============================== ======================= =======================
+
+It has 39,083 cells after synthesis and 46,334 placed, 3,444 of them hold
+buffers and 10.0% SLVT. Where its power and cells go is the subject of run
+r38.

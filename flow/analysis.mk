@@ -13,20 +13,23 @@ ANALYSIS_PERIODS  := 941 800
 # ------------------------------------------------------------------------------
 # Layouts
 # ------------------------------------------------------------------------------
-# The base is this checkout's build. Release 2.1 is read from the build folder
-# of a run of its make signoff (R21_BUILD), its final layout from the ECO
-# stage and its stage databases from the 2.0 flow below it. make release-2.1
-# leaves one in its clone, and the flow is deterministic, so any such run
-# gives the same layouts.
-R21_BUILD ?= $(call release_dir,2.1)/build
+# The base is this checkout's build, or another clone's (ANALYSIS_BASE_BUILD,
+# with its sources in ANALYSIS_BASE_SRC). Release 2.1 is read from the build
+# folder of a run of its make signoff (R21_BUILD), its final layout from the
+# ECO stage and its stage databases from the 2.0 flow below it. make
+# release-2.1 leaves one in its clone, and the flow is deterministic, so any
+# such run gives the same layouts.
+R21_BUILD           ?= $(call release_dir,2.1)/build
+ANALYSIS_BASE_BUILD ?= build
+ANALYSIS_BASE_SRC   ?= .
 
-analysis_base_flow     = $(FLOW_DIR)
-analysis_base_final    = $(FLOW_DIR)/12_finish.odb
-analysis_base_def      = $(FLOW_DIR)/$(DESIGN_TOP).final.def
-analysis_base_941      = build/signoff/$(DESIGN_TOP)
-analysis_base_800      = build/signoff/$(DESIGN_TOP)-1250
-analysis_base_design   = design.json
-analysis_base_root     = .
+analysis_base_flow     = $(ANALYSIS_BASE_BUILD)/flow
+analysis_base_final    = $(analysis_base_flow)/12_finish.odb
+analysis_base_def      = $(analysis_base_flow)/$(DESIGN_TOP).final.def
+analysis_base_941      = $(ANALYSIS_BASE_BUILD)/signoff/$(DESIGN_TOP)
+analysis_base_800      = $(ANALYSIS_BASE_BUILD)/signoff/$(DESIGN_TOP)-1250
+analysis_base_design   = $(ANALYSIS_BASE_SRC)/design.json
+analysis_base_root     = $(ANALYSIS_BASE_SRC)
 
 analysis_2.1_flow      = $(R21_BUILD)/flow
 analysis_2.1_final     = $(R21_BUILD)/eco2/flow/13_eco2.odb

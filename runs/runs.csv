@@ -37,3 +37,7 @@ r30,signoff,0.0137,0.0,0.0089,0,0,,"make signoff of 2.1 from a clean checkout of
 r31,signoff,,,,,0,,"four further draws of the DRC deck (seeds 1 to 4, 57 of 285 windows each) on the 2.1 layout (GDS 5e348cff..., that of r28 to r30): 0 markers beyond stock rules in each; 130,159 to 132,608 stock markers, 5 to 12 more than the same seeds on 2.0; union of windows unknown"
 r32,signoff,0.0137,0.0,0.0089,0,0,,"release run: make signoff RELEASE=1 from a clean checkout of 96f0155 beside the locked limits; SIGNOFF PASS at 941 ps (32 passed, faults 10 of 10, record 18 of 18) and at 800 ps (29 passed, record 18 of 18); scan shift, reset with ctrl_head and draining, targets and spares passed; ECO GDS byte for byte that of r28 to r30"
 r33,signoff,0.0463,0.0,0.0096,0,0,,"make release-1.0 from a clone of 0ced648: commit c5f663c rebuilt and signed off by its own make, SIGNOFF PASS (29 passed, rebuilt 4 of 4 against handoff/1.0, faults 6 of 6), scan shift and reset passed; figures those of r09"
+r34,signoff,0.0137,0.0,0.0089,0,0,,"make release-2.0 (working tree 272c5d1): commit 24432f4 rebuilt and signed off by its own make, SIGNOFF PASS at 941 ps (30 passed, faults 8 of 8, rebuilt 4 of 4) and at 800 ps (27 passed); lock checked for the clone; GDS byte for byte that of r22"
+r35,signoff,0.0137,0.0,0.0089,0,0,,"make release-2.1 (working tree 272c5d1): commit 96f0155 rebuilt and signed off by its own make, SIGNOFF PASS at 941 ps (30 passed, faults 10 of 10, rebuilt 4 of 4) and at 800 ps (27 passed); lock checked for the clone; ECO GDS byte for byte that of r30"
+r36,signoff,0.0421,0.0,0.0074,0,0,7390,"trial layout of the next base, make signoff from a clean clone of 2bb3233 with the 2.0 flow unchanged: SIGNOFF FAIL at 941 ps on rebuilt (Liberty views against 2.1's) and record (setup slack and wire better than 2.0's record) only, 30 passed, faults 11 of 11; at 800 ps on record only, 28 passed; setup +183.1 / +42.1 ps at SS, hold +7.4 ps at FF; 46,334 cells, 3,444 hold buffers; scan, reset, targets, spares and version cells passed"
+r37,bench,,,,,,,"cases of the base on the 2.1 RTL (make cases-on-2.1 at 2bb3233): K1 a and K1 b fail on 2.1 on their first error lines and pass on the base; K2 passes on both under the base's rule and fails on both under the rule of 2.1's documents; three new faults caught"
