@@ -311,7 +311,7 @@ K2   low      A CTRL write changing HEAD reaches the core shortly      No change
               told was dropped.                                        value of HEAD after such a write.
 ==== ======== ======================================================== ================================================ =============================
 
-In the K2 sweep on the base, writes that reached the core from 1 to 18
+In the K2 sweep on the base (run r37), writes that reached the core from 1 to 18
 cycles before the reset acted were answered in reset and still set HEAD (18
 of the 26 writes answered in reset), a wider window than the review's
 estimate of about 10 cycles. The K2 case passes on the RTL of 2.1 under the

@@ -27,8 +27,8 @@ and Liberty files are marked as views of 2.0.
 1.1 Next base
 -------------
 
-The RTL of the next base, release 3.0, holds the function of 2.1 with two
-changes that the chip sees. Release 2.1 is still the block that the chip
+The RTL of the next base, release 3.0, holds the function of 2.1 with the
+changes below. Release 2.1 is still the block that the chip
 takes, and its figures below hold until 3.0 is released.
 
 - The core reset acts one cycle later than in 2.1, from the second clock edge

@@ -302,8 +302,10 @@ after the first edge that samples ``rst_n`` low, that is two to three cycles
 after ``rst_n`` falls, and ends at the second edge after the first edge that
 samples it high again. Every low pulse of ``rst_n`` that spans a clock edge
 gives at least one cycle of reset. While the reset acts, and during the
-initialization that follows, ``scat_ready`` and ``casc_out_valid`` are 0 and
-the sample input and cascade input are ignored. ``scat_ready`` is taken from
+initialization that follows, ``scat_ready`` is 0 and the sample input and
+cascade input are ignored. ``casc_out_valid`` is 0 from the reset's second
+cycle on, and in its first cycle it carries only a beat that was already
+due. ``scat_ready`` is taken from
 the synchronizer ahead of the last register, so it falls at the same edge as
 the reset begins to act (section 4.3 for the last record accepted before it).
 Release 2.1 had no third register: its reset acted one cycle earlier, and
@@ -411,7 +413,7 @@ Order                                   HEAD cleared  either value  HEAD kept
 ======================================= ============= ============= ============
 ``rst_n`` falls N cycles after          N up to 38    N from 39     N from 54
 ``cfg_rst_n`` rises                                   to 53
-``cfg_rst_n`` falls N cycles before     N from 34     N from 19     N up to 18
+``cfg_rst_n`` falls N cycles before     N from 34     N from 20     N up to 19
 the first edge that samples ``rst_n``                 to 33
 high
 ======================================= ============= ============= ============
@@ -439,7 +441,7 @@ While STATUS.CORE_IN_RESET is 1, the configuration side answers core registers
 itself: a read returns 0, a write is dropped, and STATUS.ACCESS_IN_RESET is
 set. An access that is waiting on the crossing when the core enters reset is
 answered in the same way, once. Such a write may still have reached the core
-just before its reset acted. Since CTRL.HEAD is kept through a core reset of
+up to about 20 cycles before its reset acted. Since CTRL.HEAD is kept through a core reset of
 the slice alone (section 7.1), a CTRL write answered with ACCESS_IN_RESET may
 have set CTRL.HEAD to the written value. The master must therefore write CTRL
 again once CORE_IN_RESET reads 0. It must do so in any case, because the

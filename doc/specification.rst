@@ -1018,8 +1018,9 @@ H3      csr_port         ID's version byte comes from ``id_version``: eight tie 
 ======= ================ ==================================================================
 
 The third register delays every effect of ``rst_n`` on the core by one cycle
-against 2.1, at its start and at its end (document "echo_slice interface",
-section 7.1). The record accepted in the cycle before the reset acts is in
+against 2.1, at its start and at its end, except the fall of ``scat_ready``,
+which stays at the second edge after the first edge that samples ``rst_n``
+low (document "echo_slice interface", section 7.1). The record accepted in the cycle before the reset acts is in
 the port register in the reset's first cycle, where the next state of
 ``draining`` counts it, as 2.1 counted a record taken in the reset's first
 cycle. K2 changes no RTL.
@@ -1056,8 +1057,9 @@ group, since the version cells then hold no tie of that value.
 15.3 Trial layout
 -----------------
 
-The base was laid out once with the flow and settings of 2.0, unchanged, at
-the same outline, pins and pin order (runs r36 and r39). It is the starting
+The base was laid out with the flow and settings of 2.0, changed only to
+mark the version cells ``dont_touch``, at the same outline, pins and pin
+order (runs r36 and r39). It is the starting
 point of the recovery of power and area for release 3.0 and is not a
 release, so its views are not committed. The table below gives its main
 figures from the sign-off of run r36.

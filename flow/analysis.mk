@@ -49,7 +49,7 @@ ANALYSIS_11_DRC ?= $(ANALYSIS_11_SRC)/build/signoff/drc11/drc
 # Typical libraries, for the leakage that each threshold would have.
 ANALYSIS_TT_LIBS = $(filter-out $(MACRO_LIBS),$(LIB_FILES_TYPICAL))
 
-analysis_run = $(PNR_RUN) $(1) > $(2) 2>&1 || { grep -v 'STA-1212' $(2) | tail -20; exit 1; }
+analysis_run = $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # ------------------------------------------------------------------------------
 # Targets

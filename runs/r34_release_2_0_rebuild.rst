@@ -20,8 +20,8 @@ at 800 ps with its own scripts after. The target then checked the lock for the
 clone and compared its GDS with the one that runs r22, r23 and r26 built.
 
 The first start of the run went beside the run of ``make release-2.1`` and
-was stopped in its sign-off, so that one sign-off ran at a time. It was
-started again with the layout already built (the stages are redone only when
+was stopped in its sign-off, so that one sign-off ran at a time. Its log was
+overwritten by the second start, which began with the layout already built (the stages are redone only when
 their inputs' content changes), and its sign-off ran with no other sign-off
 beside it.
 

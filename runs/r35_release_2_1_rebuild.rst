@@ -18,12 +18,12 @@ the sources, the metal-only ECO stage of 2.1, its GDS, views and picture, and
 both sign-off configurations of 2.1, followed by its own scripts (slack of the
 changed registers, scan shift, four-state reset, targets at both periods and
 the spare check). The target then checked the lock for the clone and compared
-the ECO GDS with the one of runs r28 to r32.
+the ECO GDS with the one that runs r28 to r30 and r32 built.
 
 The first start of the run went beside that of ``make release-2.0`` and was
-stopped before its sign-off had judged anything, so that one sign-off ran at a
-time. It was started again after run r34 had ended, with the layouts already
-built.
+stopped in its sign-off, so that one sign-off ran at a time. Its log was
+overwritten by the second start, which began after run r34 had ended, with
+the layouts already built.
 
 2 Result
 ========
@@ -54,4 +54,4 @@ keep the slack of run r30 (``in_valid`` +29.5 ps at 800 ps, ``in_last``
 The lock was checked as in run r34: the working tree's lock check passed, and
 the same check in the clone, against the working tree's copy of the limits,
 passed. The ECO GDS (SHA-256 5e348cff5248033a...) is byte for byte that of
-runs r28 to r32.
+runs r28 to r30 and r32.

@@ -15,7 +15,8 @@ Commit 2bb3233, which holds the merged RTL with version 0x30, its testbench
 and model, was cloned into ``/work/r36`` beside the locked limits with an
 empty ``build/``, and ``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran there. It
 synthesized the RTL and laid it out with the flow and settings of 2.0,
-unchanged, built the 1.1 layout from its commit for the frozen check, and
+changed only to mark the eight version cells ``dont_touch`` at the
+floorplan, built the 1.1 layout from its commit for the frozen check, and
 signed the layout off at 941 ps and at 800 ps (``cfg_clk`` at 10 ns), with no
 other sign-off beside it. The project's scan shift, four-state reset, targets
 at both periods, spare check and ID version check followed. The working tree
@@ -39,7 +40,7 @@ builds), and nothing was tuned between them. The run took about 40 minutes.
 
 Every check of the layout, timing, function and power passed, among them the
 lock, frozen pins, pin order and outline against 1.1 (and so against 2.1),
-the 16 bench runs, coverage (99.5% of lines, 99.4% of branches), mutants (30
+the 12 bench runs (bench, 16 of 16 items), coverage (99.5% of lines, 99.4% of branches), mutants (30
 of 30 and 19 of 20), gate-level runs, equivalence, the RTL check and the 11
 planted faults. The two checks that failed compare with committed files, as
 expected for a trial:
@@ -79,21 +80,35 @@ Clock insertion at SS, skew, slew   217.1 ps, 29.3 ps,        210.2 ps, 27.9 ps,
 DRC stock markers, default draw     131,142                   130,678
 =================================== ========================= =========================
 
-The hold buffers of the trial are 414 on scan links, 179 at SRAM inputs, 640
-from ports and 2,211 functional (``scripts/hold_buffers.tcl``), against 456,
-141, 630 and 3,092 in 2.0. All 3,444 were placed by the end of global
-routing (2,244 at the clock tree stage), and detailed routing added none.
+The hold buffers were counted by ``scripts/hold_buffers.tcl`` (``make
+run-script SCRIPT=scripts/hold_buffers.tcl REPORT_STAGE=...`` in the clone)
+on the databases of the tree stage, global routing, detailed routing and
+finish, and on the final database of 2.1 in the clone of run r35:
+
+::
+
+   [hold] 12_finish       scan links      414      30.5
+   [hold] 12_finish       SRAM inputs     179      13.3
+   [hold] 12_finish       from ports      640      53.1
+   [hold] 12_finish       functional     2211     162.7
+   [hold] 12_finish       total          3444     259.7  of 46334 cells, 7390.2 um2 (7.4%, 3.5% of area)
+   (2.1: scan 456, SRAM 141, ports 630, functional 3092, total 4319 of 47647 cells)
+
+The database after the tree stage holds 2,244 of them, and those after
+global routing, detailed routing and finish 3,444 each, so detailed routing
+added none.
 The flow's own estimate after routing was +38.5 ps of setup at SS and 800 ps
 and +9.4 ps of hold at FF, 3.6 and 2.0 ps from sign-off.
 
 3 Discussion
 ============
 
-The base has 76 more synthesized cells than the patched RTL of 2.1 (the
-third reset register, the eight version cells and the reset terms of
-``scat_ready``, ``in_valid`` and ``in_last``) and 1,313 fewer placed cells
+The base has 76 more synthesized cells than the patched RTL of 2.1, which
+the third reset register, the eight version cells and the reset terms of
+``scat_ready``, ``in_valid`` and ``in_last`` are expected to account for
+(no cell-by-cell count was made), and 1,313 fewer placed cells
 than 2.0, 875 of them hold buffers. The flow and its settings are those of
-2.0, so the difference comes from the placement and clock tree that the
+2.0 apart from the version cells, so the difference comes from the placement and clock tree that the
 changed netlist led to. The setup slack at 800 ps rose from 13.7 to 42.1 ps, and the worst
 path is still at the scatterer stream input. The hold margin at FF fell from
 8.9 to 7.4 ps. No figure here was tuned, and the analysis of run r38 reads

@@ -14,9 +14,10 @@ r37 Cases of the base: K1 failing on 2.1, every run passing on the base
 The test patch of ECO 2 was merged into the model, testbench, run lists and
 ``design.json`` of the base, and the cases of findings K1 and K2 (design
 review, section 6), the overlap of the two resets, the reads at the edge of
-the crossing margin and the head-rule runs were added (testbench notes,
-section 6). The cases were written in a work copy outside the repository and
-committed in af9d8e2 and 2bb3233. In the working tree at 2bb3233, ``make
+the crossing margin and the head-rule runs were added (document "echo_slice
+testbench", section 6). The cases were written in a work copy outside the repository and
+committed in af9d8e2 and 2bb3233. In the working tree, with the files then
+committed as 2bb3233, ``make
 bench``, ``make cases-on-2.1`` and ``make k2-rule-2.1-on-base`` were run.
 In the work copy every run of ``make bench``, ``make bench-1250``, ``make
 bench-1250-cfg-9.2``, ``make sim``, ``make bench-random-start`` and ``make
@@ -63,8 +64,9 @@ gave the verdicts that the model requires at the edge of its crossing margin
 (48 cycles at this ratio): either, configuration side (read 0), either, and
 core (read 0xFF).
 
-The three new faults were each caught, run with a ports-only build as
-sign-off builds the bench:
+The three new faults were each caught. The first and third were run with a
+ports-only build, as sign-off builds the bench, and the second through the
+chain bench of ``make bench``, as its sign-off entry runs it:
 
 =============================== =========================== =====================================================
 Fault                           Caught by                   First error

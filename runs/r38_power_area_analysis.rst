@@ -21,9 +21,9 @@ their layouts, and every estimate says how it was made.
 =====
 
 ``make analysis-2.1`` read release 2.1 from the build folder of run r30
-(``R21_BUILD=/var/cache/echo_slice/r30/build``): the 2.0 stage databases,
+(``R21_BUILD`` set to the build folder of run r30): the 2.0 stage databases,
 the final ECO database and DEF, and both sign-off folders. It ran with four
-threads and took 2 minutes. At that time the Makefile did not include
+threads. At that time the Makefile did not include
 ``flow/analysis.mk``, so make was called with
 ``-f Makefile -f flow/analysis.mk``. ``make analysis-drc-1.1`` placed the
 markers of release 1.1, and ``make analysis-bad`` spoilt one input of each
@@ -37,14 +37,14 @@ byte. The 2.1 columns below therefore hold for either run.
 The base was analysed in the working tree with the build of run r36 and the
 sources of its clone::
 
-   make analysis-base THREADS=6 ANALYSIS_BASE_BUILD=/work/r36/build ANALYSIS_BASE_SRC=/work/r36
+   make analysis-base THREADS=6 ANALYSIS_BASE_BUILD=<build of run r36> ANALYSIS_BASE_SRC=<clone of run r36>
    make analysis-summary
 
 The two variables were added to ``flow/analysis.mk`` for this. Their
 defaults (``build`` and ``.``) keep the base of the working tree. The run
 read the stage databases, ``12_finish.odb``, the final DEF and the sign-off
 folders ``echo_slice`` and ``echo_slice-1250`` of run r36, built the bench
-from the sources of commit 2bb3233 and took 3 minutes 16 seconds. While the
+from the sources of commit 2bb3233. While the
 800 ps sign-off of run r36 was still running, the 941 ps part had been run
 once into a scratch folder with four threads. Its tables equal those of the
 full run.
@@ -72,7 +72,7 @@ The groups are sums over sign-off's own table of instance power
 (``power/instances.tsv``). The analysis first runs the power session again
 with sign-off's libraries, SPEF, port loads and workload activity, and stops
 unless internal, switching and leakage power agree with sign-off within
-0.01 mW. They agree within 0.0001 mW for both layouts. A second run keeps the
+0.01 mW. They agree within 0.001 mW for both layouts. A second run keeps the
 activity of the nets of the clock network (1,070 in 2.1 and 912 in the base,
 traced from ``clk`` and ``cfg_clk`` through buffers and clock gates) and holds
 every other net still at its own duty.
@@ -347,7 +347,8 @@ whose outline is frozen, in 2.1 and 44.9% in the base.
 ------------
 
 The stage that added each cell, found by comparing the stage databases, is
-given below for 2.1. The ECO stage of 2.1 added no cell.
+given below for 2.1. The ECO stage of 2.1 (13_eco2) added no cell; the
+routed repair column is that of the 2.0 flow.
 
 ============== ======= ===== ====== ====== ====== ====== ===== =======
 Class          Floor-  Taps  Global Detail Tree   Global ECO   Finish
@@ -636,8 +637,7 @@ Hold WNS at FF                         +8.9 ps    +7.4 ps
 The base draws 0.19 mW less at 941 ps and 0.54 mW less at 800 ps. The clock
 network alone draws 0.28 and 0.33 mW less. The tree stage of the base
 built 777 buffers for ``clk``, 686 of them leaves, on 19,117 um of wire,
-where that of 2.0 built 925 and 821 on 21,678 um (CTS-0018, CTS-0100 and
-CTS-0901 in ``8_cts.log``). Its placement was shorter too (234,769 um of
+where that of 2.0 built 925 and 821 on 21,678 um (in the tree stage's log). Its placement was shorter too (234,769 um of
 legalized HPWL before the tree against 248,593 um), and the routed wire is
 6% shorter, which lowers switching power by 0.17 mW at 941 ps. The logic
 draws 0.26 mW less at 800 ps but only 0.02 mW less at 941 ps, and that
@@ -646,11 +646,15 @@ difference was not traced.
 The register clock pins draw 0.08 mW more, because synthesis inferred fewer
 gates. It reports 57 gates for 354 bits against 70 for 414, and leaves 20
 bits in small sets and 9 with a late or untimed enable without a gate
-(SEQ-011 in ``synth.log``). The 60 bits that lost their gate are those of the
+(in the synthesis log). The 60 bits that lost their gate are those of the
 new groups in section 5, ``core_rst`` aside. The ingest's RTL changed around them (the reset
 handling of ``draining`` and ``scat_ready``), but the other 32 bits lie in
-the sorter and the lanes, whose RTL did not change, so the change is
-synthesis's response to a different netlist and was not traced further.
+the sorter and the lanes, whose RTL did not change. The synthesis of the
+patched RTL of 2.1, made for its equivalence check in run r30, already
+reports 57 gates for 355 bits, so the loss came with the change of 2.1 that
+the base merged, not with the base's own changes; the 70 gates of 2.1's
+layout are those of the 2.0 netlist. Why synthesis gates fewer bits there was
+not traced further.
 
 The base has 1,313 fewer placed cells and 95 um2 less cell area. The hold
 buffers give 875 cells and 62 um2 of it. Before hold repair
