@@ -41,3 +41,5 @@ r34,signoff,0.0137,0.0,0.0089,0,0,,"make release-2.0 (working tree 272c5d1): com
 r35,signoff,0.0137,0.0,0.0089,0,0,,"make release-2.1 (working tree 272c5d1): commit 96f0155 rebuilt and signed off by its own make, SIGNOFF PASS at 941 ps (30 passed, faults 10 of 10, rebuilt 4 of 4) and at 800 ps (27 passed); lock checked for the clone; ECO GDS byte for byte that of r30"
 r36,signoff,0.0421,0.0,0.0074,0,0,7390,"trial layout of the next base, make signoff from a clean clone of 2bb3233 with the 2.0 flow unchanged: SIGNOFF FAIL at 941 ps on rebuilt (Liberty views against 2.1's) and record (setup slack and wire better than 2.0's record) only, 30 passed, faults 11 of 11; at 800 ps on record only, 28 passed; setup +183.1 / +42.1 ps at SS, hold +7.4 ps at FF; 46,334 cells, 3,444 hold buffers; scan, reset, targets, spares and version cells passed"
 r37,bench,,,,,,,"cases of the base on the 2.1 RTL (make cases-on-2.1 at 2bb3233): K1 a and K1 b fail on 2.1 on their first error lines and pass on the base; K2 passes on both under the base's rule and fails on both under the rule of 2.1's documents; three new faults caught"
+r38,analysis,,,,,,,"make analysis on 2.1 (build of r30; the same tables from r35) and on the trial of r36, at 941 and 800 ps: power by group and unit summing to sign-off's totals, gating, held cycles, cells and area by class and stage, SLVT slack, AUX.2 markers against 1.1; SRAM clocks 17.2 mW of 52.5 at 941 ps, largest opportunity SRAM clock gating about 11.7 mW (estimate)"
+r39,signoff,0.0421,0.0,0.0074,0,0,7390,"make signoff of the trial layout in the working tree at cfb9ef3 with signoff/pending: SIGNOFF OPEN at 941 ps (30 passed; open: rebuilt, record) and at 800 ps (28 passed; open: record); layout that of r36; scripts passed"

@@ -20,6 +20,18 @@ used and the nets that it changed are drawn in magenta over the dimmed
 layout. The spare
 cell groups are shown in `doc/layout_spares.png`.
 
+Release 2.1 (commit 96f0155) is the release. Main now holds the RTL of the
+next base, release 3.0: the change of 2.1 merged into the RTL, testbench and
+model, the fixes of findings K1 and K2 of a review of the 2.1 change, and
+ID version 0x30 in eight tie cells that a metal-only release can strap
+again. Its trial layout, made with the 2.0 flow (changed only to keep the
+version cells), passed every
+check of the sign-off command apart from those that compare it with
+committed views and the record (runs r36 and r39), and it is not a release.
+The section "Main: the next base" below gives its figures, and run r38 where
+the power and the cells go. `make release-2.1` and `make release-2.0`
+rebuild and sign off those releases from their commits.
+
 ### What changed and why
 
 Release 2.1 is the 2.0 layout with the same cells in the same places,
@@ -46,16 +58,16 @@ model did the same as the RTL in both, so the testbench could not see them.
   so the testbench and the 800 ps sign-off run `cfg_clk` at the chip's
   10 ns.
 
-The 2.0 RTL, testbench, model and scripts are unchanged, so make still
-rebuilds the 2.0 layout and `make signoff-2.0` signs it off. The RTL change
-and the test changes are patches in `eco/`, applied to a copy in
-`build/eco2/src`. The ECO stage (`flow/13_eco2.tcl`) works on the final 2.0
-database: it checks that the registers it rewires are exactly those whose
+The make of release 2.1 (commit 96f0155) kept the 2.0 RTL, testbench, model
+and scripts unchanged. The RTL change and the test changes are patches in
+`eco/`, which it applied to a copy in `build/eco2/src`. Its ECO stage
+(`flow/13_eco2.tcl` of that commit) works on the final 2.0 database: it checks that the registers it rewires are exactly those whose
 logic the RTL change moved (five), builds their new next state from spare
 gates found by query, and routes only the changed nets again (specification,
 section 14). Every cell keeps its master, place and orientation. The new
 chip rules, the power-up overlap of both resets and the head's `rx_valid`,
-are in the integration notes (section 1.1).
+are in the integration notes (section 1.2). Main no longer applies the
+patches, which stay in `eco/` as a record.
 
 ### Status
 
@@ -82,9 +94,16 @@ release bars in both configurations (32 and 29 checks passed, every recorded
 figure within its bound in each), and its scan shift, reset, targets and
 spare steps passed. **The design, flow and record of release 2.1 are those of
 commit 96f0155.** The commits after it change only documents and run
-records. Release 2.0 was signed off again from this tree by `make
+records. Release 2.0 was signed off again from the 2.1 tree by `make
 signoff-2.0` (run r26), with the GDS of run r22. CI (`make ci`, 27 steps)
 passed on 96f0155 in a clean clone in 19 minutes.
+
+`make release-2.1` rebuilt 2.1 from commit 96f0155 in run r35 (working
+tree at 272c5d1): **SIGNOFF PASS** in both configurations, the lock checked
+for the clone, and the ECO GDS byte for byte that of run r30 (5e348cff...).
+`make release-2.0` rebuilt 2.0 from commit 24432f4 in run r34: **SIGNOFF
+PASS** in both configurations, the lock checked, and the GDS byte for byte
+that of run r22 (a56d38b5...).
 
 ### Targets and results
 
@@ -156,9 +175,10 @@ joins:
 
 The change rerouted 19 nets and added 13, and added 424.3 um of wire: 31.6 um
 on M2, 64.4 on M3, 57.4 on M4, 38.7 on M5, 164.0 on M6 and 68.3 on M7, with
-vias V1 to V6 (`make eco-figures`). Most of it carries the outputs of the
+vias V1 to V6 (`make eco-figures` of commit 96f0155). Most of it carries the outputs of the
 two reset synchronizers to groups r4_c5 and r3_c2, up to 114 um away. The slack of the changed
-registers in sign-off (`make eco-slack`, run r30):
+registers in sign-off (`make eco-slack` of commit 96f0155, run r30, and
+again in run r35):
 
 | Register | Setup at SS, 941 ps | Setup at SS, 800 ps | Hold at FF |
 |---|---|---|---|
@@ -168,91 +188,163 @@ registers in sign-off (`make eco-slack`, run r30):
 | `u_csr_port.ctrl_head` | +201.0 ps | +60.0 ps | +63.3 ps |
 | `u_csr_port.csr_rdata[13]` | +768.2 ps | +627.2 ps | +41.7 ps |
 
+## Main: the next base
+
+![routed trial layout of the next base](doc/layout.png)
+
+The picture is the trial layout of the next base, drawn by `make
+picture-routed` in run r36. The working tree had drawn the same picture,
+byte for byte, before that run, and commit cfb9ef3 holds it.
+
+### What main holds
+
+| Part | Change against release 2.1 |
+|---|---|
+| RTL | The change of 2.1 written as the base holds it: in a core reset of the slice alone CTRL.HEAD is kept and the rest of an open table is discarded (findings H1, H2). A third register drives the core reset, and `scat_ready` is cleared from the synchronizer ahead of it, so no record is taken in any cycle of a core reset (K1). `in_valid` and `in_last` are reset again. ID reads 0xEC51_30_08 from eight kept tie cells (specification, section 15). |
+| Testbench and model | The test patch of 2.1, the version read from `rtl/id_version.svh`, the reset's new latency, the K1 cases, the K2 sweep, both orders of a configuration reset that overlaps a core reset, reads at the edge of the crossing margin, and runs whose `rx_valid` keeps the head's rule (document "echo_slice testbench", section 6). 12 runs in sign-off, 15 slice and 3 chain runs in `make bench`. |
+| Faults | 11 planted faults: the 8 of 2.0, and one each undoing H1, H2 and K1. |
+| Documents | Interface sections 4.2, 4.3, 7.1, 7.4, 7.5, 8.1, 8.2 and the table of section 9, integration notes section 1.1, design review section 6, specification section 15, testbench section 6. |
+| Flow | The flow and settings of 2.0, with the version cells marked `dont_touch` at the floorplan. |
+
+The K cases of the review were run on the RTL of 2.1 (run r37, `make
+cases-on-2.1` in CI). Both K1 cases fail there and pass on the base. The K2
+sweep passes on both under the base's rule, since K2 is a fault of the
+documents, and fails on both under the rule that the 2.1 documents stated.
+
+### Trial layout
+
+The trial was laid out with the 2.0 flow and settings, not tuned, and
+signed off by `make signoff` from a clean clone of commit 2bb3233 (run
+r36) and again, with the pending list, in the working tree at commit
+cfb9ef3 (run r39). Each figure below comes from run r36; the 2.1 column
+from run r30.
+
+| Figure | 2.1 (run r30) | Base, trial (run r36) |
+|---|---|---|
+| Setup WNS at 941 ps, SS and FF | +154.7 ps, +272.4 ps | +183.1 ps, +289.0 ps |
+| Setup WNS at 800 ps, SS and FF | +13.7 ps, +131.4 ps | +42.1 ps, +148.0 ps |
+| Hold WNS, SS and FF | +28.5 ps, +8.9 ps | +26.2 ps, +7.4 ps |
+| Cells synthesized, placed | 39,007, 47,647 | 39,083, 46,334 |
+| Hold buffers | 4,319, 251 of them after routing | 3,444, none after routing |
+| SLVT share | 8.6% | 10.0% (4,633 cells) |
+| Power on the workload, 941 ps and 800 ps | 52.7 mW, 59.3 mW | 52.5 mW, 58.8 mW |
+| Drop at 941 ps, VDD and VSS | 0.671%, 0.693% | 0.669%, 0.685% |
+| Drop at 800 ps, VDD and VSS | 0.760%, 0.775% | 0.744%, 0.763% |
+| Coverage, mutants | 99.8%, 99.6%; 30 of 30, 19 of 20 | 99.5%, 99.4%; 30 of 30, 19 of 20 |
+| Planted faults | 10 of 10 | 11 of 11 |
+| Sign-off, 941 ps | PASS (31 passed) | FAIL on rebuilt and record only (30 passed), run r36 |
+| Sign-off, 800 ps | PASS (28 passed) | FAIL on record only (28 passed), run r36 |
+| Scan shift, four-state reset, targets, spares | pass | pass |
+| Version cells | not applicable (a constant of the read multiplexer) | pass |
+
+Run r36 failed on three checks that compare with committed files, as a
+trial must: the rebuilt Liberty views (the trial's views are not committed,
+and its abstract equals that of 2.1), and the recorded setup slack and wire
+length, which are those of release 2.0 and which the trial beats. The three
+items are on the pending list (`signoff/pending`), and run r39 repeated the
+sign-off with it: **SIGNOFF OPEN** in both configurations (30 and 28
+checks passed, nothing failed outside the pending list), with every script
+step passing. The trial is not signed off.
+
+### Where the power and the cells go
+
+Run r38 (`make analysis`) splits the sign-off's own per-instance power on
+the workload, at both periods, for 2.1 (run r30, and r35 byte for byte) and
+the trial (run r36). The table below gives the main groups at 941 ps and at
+800 ps, in mW. The groups add up to the sign-off's totals.
+
+| Group | 2.1 | Base, trial |
+|---|---|---|
+| SRAMs, stated part and Liberty | 33.99, 37.02 | 33.99, 37.02 |
+| Combinational logic | 6.60, 8.00 | 6.58, 7.74 |
+| Clock pins of registers and gates | 4.07, 4.79 | 4.15, 4.89 |
+| Clock network | 3.17, 3.74 | 2.89, 3.40 |
+| Registers apart from clock pins | 3.00, 3.59 | 3.07, 3.61 |
+| Repair and port buffers | 1.30, 1.57 | 1.25, 1.49 |
+| Hold buffers | 0.35, 0.41 | 0.36, 0.42 |
+| Spare cells and leakage | 0.19, 0.21 | 0.19, 0.21 |
+| Total | 52.67, 59.32 | 52.48, 58.79 |
+
+By unit, in the trial, the lanes draw 10.6 mW at 941 ps and the channel
+network 3.5 mW;
+every other unit of the RTL draws under 0.6 mW. 7,817 of the trial's 10,040 registers
+are behind 112 clock gates. Registers are half the cell area (3,661 um2 of
+7,390 um2 in the trial). The largest opportunity by far, an estimate that
+rests on the kit's placeholder SRAM Liberty, is to gate each SRAM's clock
+with its chip enable: about 11.7 mW at 941 ps and 13.8 mW at 800 ps. Each
+of the other four (gating free register groups in the cycles that they
+hold, fewer hold buffers, smaller clock leaf buffers, SLVT cells with more
+than 50 ps of slack swapped to LVT) is under 1 mW. The grid vias draw almost
+all of the stock DRC markers (AUX.2 rules), as in 2.0 and 2.1.
+
 ### Closed
 
-- Findings H1 to H3 fixed in metal only on the 2.0 layout, with no cell
-  added, removed, resized or moved and the LEF byte for byte that of 2.0.
-  H4 and H5 closed in the documents and the model.
-- The new cases fail on the 2.0 RTL and pass on 2.1 (run r27, `make
-  eco-tests-on-2.0` in CI), and the faults that undo H1 and H2 are caught by
-  their cases, with the eight of 2.0 (10 of 10 in sign-off).
-- Finding G7: the bench runs at 800 ps with `cfg_clk` at 10 ns, and `make
-  eco-bench-1250-cfg-9.2` passes on 2.1, where `make bench-1250-cfg-9.2`
-  still shows the miss on 2.0.
-- Release 2.0 signed off again from this tree (run r26), with the GDS of run
-  r22.
-- The four-state reset checks that the power-up with both resets clears
-  `ctrl_head` and `draining`, and fails a netlist without the configuration
-  reset state.
+- Release 2.1's change merged into the base's RTL, testbench and model, with
+  every run of 2.1 kept and the two faults of 2.1 among the base's.
+- K1 fixed in the RTL: `scat_ready` is 0 in every cycle of a core reset of
+  any length, and the reset's latency is stated (interface, section 7.1).
+  K2 fixed in the documents and the model (interface, section 8.1).
+- ID version in eight tie cells, kept through synthesis and layout, checked
+  by `make version-cells`, which fails a layout without one of them.
+- The three runs that 2.1 left out: resets that overlap in part, in each
+  order (interface, section 7.5), single-slice runs under the head's rule,
+  and reads at the edge of the crossing margin.
+- `make release-2.0` and `make release-2.1` rebuilt and signed off both
+  releases from their commits, with the GDS of runs r22 and r30 (runs r34
+  and r35).
 
 ### Open
 
-- The sign-off command takes at most 12 runs of the main bench, so the
-  2.1 configurations list the two new slice runs in place of the second
-  random run (`+test=random +seed=2`). `make eco-bench`, `make eco-sim` and
-  CI still run it on 2.1. The first clean run of 2.1 (r29) failed on 13 runs.
-- The fixes of H1 and H2 tell a core reset alone from the power-up by the
-  configuration side's reset state. A configuration reset that overlaps a
-  core reset only in part has an outcome that depends on timing. The
-  interface states only the power-up rule (both resets low together for at
-  least five `cfg_clk` cycles), the model fails such a case as a misplaced
-  stimulus, and no run tries one.
-- The single-slice runs still drive `rx_valid` between sample cycles into a
-  running head slice, which the interface rules out from 2.1, and check that
-  the running cadence ignores it. Only the chain run head_reset keeps it at 0.
-- With the model's crossing margin forced back to 48 cycles, every run still
-  passed at 800 ps with `cfg_clk` at 10 ns, so no run places a register
-  access at the edge of the margin.
-- The ECO stage finds two nets of the 2.0 netlist by name (`_12627_` for H1
-  and `_12122_` for H3) and checks each by its driver's master. A 2.0 netlist
-  rebuilt with other names stops the stage rather than giving a wrong fix.
-- The targets check of 2.1 reads the global route of the 2.0 layout for its
-  overflow item. The ECO's incremental route is judged by its own check (no
-  router violation, no DRC marker, no antenna violation).
+- The pending list: the trial's Liberty views against those of 2.1, and
+  the recorded setup slack and wire length of 2.0. Both close when the next
+  base is released with its own views and record.
+- K1 (a) needs the probe build, so sign-off's own bench runs catch K1 only
+  through the model's check of the port. The model accepts `scat_ready`
+  rising 258 to 262 cycles after the first edge that samples `rst_n` high
+  (the base gives 260), so a change of one cycle at the end of the reset
+  would go unseen.
+- No run holds a table open while the two resets overlap in the band where
+  the outcome is undecided (interface, section 7.5).
+- A CTRL write answered in reset can set HEAD when it reached the core up to
+  18 cycles before the reset acted, more than the review's estimate of about
+  10; the rewrite rule of interface section 8.1 covers it.
+- The sign-off command takes at most 12 runs of the main bench, so
+  `+test=random +seed=2` and the two head-rule runs run in `make bench`, `make
+  sim` and CI only.
+- The hold margin at FF is 7.4 ps on the trial, against 8.9 ps in 2.1, and
+  the scatterer stream input keeps the least setup margin at 800 ps
+  (+42.1 ps).
 - The kit's DRC deck runs on a sample of 57 of the die's 285 windows in each
-  draw. Five draws ran on the 2.1 layout (the default one in runs r30 and
-  r32 and seeds 1 to 4 in run r31), each with 0 markers that sign-off judges. The
-  reports name no window, so the union of the draws is unknown. The stock
-  markers, which sign-off does not judge, are those of 2.0 in kind (about
-  131,000 in 13 to 15 rules, the rise over 1.1 all in the grid vias' AUX.2
-  rules, run r24).
+  draw, and only the default draw ran on the trial, with 0 judged markers.
+  The stock markers, which sign-off does not judge, are 130,678, almost all
+  in the grid vias' AUX.2 rules (run r36, and by rule in run r38).
 - The SRAM macros have a typical timing view only, and their power is the
   stated per-macro figure, so every figure that rests on them (SRAM paths,
-  macro power, drop) is an estimate.
-- One control mutant survives the bench (`start_send` stuck at 1, a held
-  request that reloads every `cfg_clk` cycle). A proof shows that no output
-  can differ for a `cfg_clk` period of 10 to 13 `clk` periods (`make
-  survivors-formal`), and the mutant stays counted.
-- The four-state reset simulation passes with the fault of finding R6. The
-  bench catches it (six runs on 2.1), and sign-off names the core_reset run
-  for it.
+  macro power, drop, and the largest power opportunity of run r38) is an
+  estimate.
+- One control mutant survives the bench (`start_send` stuck at 1). A proof
+  shows that no output can differ for a `cfg_clk` period of 10 to 13 `clk`
+  periods (`make survivors-formal`), and the mutant stays counted.
+- The four-state reset simulation passes with the fault of finding R6; the
+  bench catches it, and sign-off names the core_reset run for it.
 - No test pattern beyond the scan shift was run, and there is no ATPG.
 - The probe that confirms TABLE_CMD.EMPTY meeting a sort's last cycle is
   compiled only in the project's own bench builds.
 - The model does not check SCENE_STATUS[24:16] and SORT_CYCLES after a core
-  reset, as in 2.0.
+  reset.
 - The drop rests on the M8 straps lying astride the chip's bump rows
   (specification, section 6).
-- At 800 ps the least setup margin is at the scatterer stream input: 13.7 ps
-  at SS in sign-off and 11.8 ps in the port budgets of the views, as in 2.0.
-  The registers behind it that 2.1 changed keep +29.5 ps (`in_valid`).
-- The margin of hold before routing (12 ps) sits at the edge of the
-  estimate's seen error (about 6 ps), so a new base can bring hold buffers
-  after routing again.
-- The ID version is a constant of the read multiplexer, and H3 could be made
-  in metal only because bit 8 of an ID read had a select to borrow. The next
-  base should hold the version byte in tie cells (specification, section
-  14.4).
-- `make release-1.1` was last run in run r17. `make release-1.0` ran in run
-  r33 and signed 1.0 off again, with its views equal to `handoff/1.0`.
+- `make release-1.1` was last run in run r17, and `make release-1.0` in run
+  r33.
 
 ### Rebuilding
 
 From a clean checkout, with `build/` empty or a link to an empty folder:
 
-    make signoff              # 2.0 and its ECO to GDS, views, both sign-offs of 2.1 (recorded), own scripts
-    make signoff RELEASE=1    # the same with the release bars, compared with the record
-    make signoff-2.0          # release 2.0 from the same tree, with the 1.1 layout for its frozen pins
+    make signoff              # the trial layout of the next base and its complete sign-off (pending list applies)
+    make analysis             # where the power and the cells go, on the trial and on 2.1 (after make release-2.1)
+    make release-2.1          # release 2.1 rebuilt from commit 96f0155 by its own make, lock and GDS checked
+    make release-2.0          # release 2.0 rebuilt from commit 24432f4 by its own make, lock and GDS checked
     make release-1.1          # release 1.1 rebuilt from commit 1a4836e and signed off by its own make
     make release-1.0          # release 1.0 rebuilt from commit c5f663c and signed off by its own make
 
@@ -265,8 +357,9 @@ Release 2.0 (commit 24432f4) is the base that 2.1 changes. It merged ECO 1
 into the RTL, added the 1.25 GHz grade, repaired hold before routing, added
 490 spare cells in 35 groups and a stronger grid below M9, and kept the pins
 and outline of 1.1 (specification, section 13). It was signed off by the
-clean run r22 (commit f6aaf30) and the release run r23 (commit 24432f4), and
-again from the 2.1 tree by run r26 (commit 65fe415, the same GDS). Its views
+clean run r22 (commit f6aaf30) and the release run r23 (commit 24432f4),
+again from the 2.1 tree by run r26 (commit 65fe415, the same GDS), and by
+`make release-2.0` in run r34 (the same GDS). Its views
 are in `handoff/2.0`. The figures below are those of run r22.
 
 ### Targets and results of 2.0
@@ -337,8 +430,8 @@ r16 (commit b770084): setup +46.0 ps at SS, hold +9.6 ps at FF, drop 0.940%
 and 0.908%, 51.9 mW, 47,115 cells. Its views are in `handoff/1.1`. `make
 release-1.1` rebuilds it. Run r17 ran it from commit 248caf1 and ended in
 SIGNOFF PASS with a GDS byte for byte that of r14, and it was not run again
-on the later commits. `make signoff-2.0` builds its layout alone, which
-the frozen check of 2.0 compares pins and outline with.
+on the later commits. `make signoff` builds its layout alone, which the
+frozen check compares pins and outline with.
 
 ## Release 1.0
 
@@ -354,18 +447,19 @@ The test command, which CI runs, is
     make ci
 
 It runs the sine table's check, the model's own test, the testbench at 941 ps
-and at 800 ps, the same in the simulator's build, the random-start runs, the
+and at 800 ps, the same at 941 ps in the simulator's build, the random-start runs, the
 proof behind the surviving control mutant, the port budgets of the committed
 timing views at both periods (and their planted bad case), the sign-off
 command's function checks (lock, design, bench, coverage and mutants), the
 flow through detailed placement with the spare cells and their check (and its
 planted bad case), the floorplan and scan check (and its planted bad case),
 the equivalence proof of the placed netlist against the RTL and the early
-sign-off on the placed DEF. For release 2.1 it runs the patched model's test,
-the patched bench at 941 ps and at 800 ps with `cfg_clk` at 10 ns and 9.2 ns,
-the new cases on the 2.0 RTL (which must fail), the list of changed end
-points, the function checks of the 2.1 configuration and the port budgets of
-the 2.1 views. It ends with a count of passed and failed steps.
+sign-off on the placed DEF. It also runs the ID version cells' check on the
+placed layout (and its planted bad case), the bench at 800 ps with `cfg_clk`
+at 9.2 ns, the K cases on the RTL of release 2.1 (`make cases-on-2.1`) and
+the K2 sweep under the rule of 2.1 on the base, which must fail. The port
+budgets are read from the views of 2.1, the release. It ends with a count of
+passed and failed steps.
 `make help` lists the main targets.
 
 Tools needed on the path: the sign-off command `signoff`, which is the
@@ -383,11 +477,11 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `model/` | reference model and the generated sine table |
 | `tb/` | self-checking testbench, two-slice chain bench, behavioural macro models for own simulations |
 | `constraints/` | SDC for the modes `func` and `shift`, with the period of `clk` from `CLK_PERIOD_PS` |
-| `flow/` | layout flow, one Tcl script per stage, driven by `flow/flow.mk`, the pin table of 1.1, `flow/releases.mk`, which rebuilds earlier releases, and `flow/eco.mk` with `flow/13_eco2.tcl`, the ECO of 2.1 |
+| `flow/` | layout flow, one Tcl script per stage, driven by `flow/flow.mk`, the pin table of 1.1, `flow/releases.mk`, which rebuilds earlier releases, and `flow/analysis.mk`, the power and area analysis |
 | `handoff/` | committed hand-off views (LEF and Liberty at SS, TT and FF) of 1.0, 1.1, 2.0 and 2.1 |
-| `eco/` | ECO 2 (release 2.1): the RTL patch, the model and testbench patch, and the two planted faults of 2.1 |
-| `scripts/` | sine-table generator, floorplan, spare-cell and targets checks, scan shift and reset simulations, port budgets, pin table, hold-buffer count, speed-grade design file |
-| `signoff/` | sign-off configurations of 2.1 at 941 ps (`echo_slice_eco2.toml`) and 800 ps (`echo_slice_eco2_1250.toml`), of 2.0 (`echo_slice.toml`, `echo_slice_1250.toml`), their common part and layout files, locked limits, report excerpt, frozen outline |
+| `eco/` | ECO 2 (release 2.1), kept as a record: the RTL patch, the model and testbench patch, and the two planted faults of 2.1, which commit 96f0155 applies and the base holds in its own files |
+| `scripts/` | sine-table generator, floorplan, spare-cell, version-cell and targets checks, scan shift and reset simulations, port budgets, pin table, hold-buffer count, speed-grade design file, and `scripts/analysis/`, the power and area analysis |
+| `signoff/` | sign-off configurations of this tree at 941 ps (`echo_slice.toml`) and 800 ps (`echo_slice_1250.toml`), their common part and layout files, locked limits, the pending list of the trial, report excerpt, frozen outline; those of 2.1 are in commit 96f0155 |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
 | `runs/` | run table, the recorded sign-off figures, and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
