@@ -578,7 +578,7 @@ SLVT cells with over 50 ps to LVT      0.037   0.037   0.043   0.043   0       0
 3. *Hold buffers.* The hold buffers and delay cells hold 0.47 mW and 344 um2
    in 2.1 (4,626 cells), and 0.49 mW and 280 um2 in the base (3,717 cells).
    Half of them is a target, not a measurement. The routes to it are a clk
-   skew nearer the 25 ps bound (73.1 ps after the tree in 2.1, 60.9 ps in
+   skew nearer the flow's 25 ps target (73.1 ps after the tree in 2.1, 60.9 ps in
    the base), scan links kept within a leaf (8,802 of 10,023 in 2.1) and a
    smaller pre-route margin than 12 ps. Each lowers hold at FF, whose worst
    slack is 8.9 ps in 2.1 and 7.4 ps in the base, and fewer cells free
@@ -593,8 +593,8 @@ SLVT cells with over 50 ps to LVT      0.037   0.037   0.043   0.043   0       0
    estimate instead, with each leaf's internal power scaled by the Liberty
    internal energy of the two sizes at 20 ps input slew and 23 fF load
    (1.88 for BUFx8, 2.36 for BUFx10 and 2.88 for BUFx12f, rise and fall
-   added, in the library's units). The clock
-   slew bound is 30 ps, and both skew and insertion change, which moves
+   added, in the library's units). The flow's clock
+   slew target is 30 ps (the limit is 60 ps), and both skew and insertion change, which moves
    setup at 800 ps and hold at FF.
 5. *SLVT to LVT.* 4,011 of the 4,121 SLVT cells of 2.1, and all 4,633 of the
    base, have more than 50 ps of slack at 800 ps. The saving is leakage at
