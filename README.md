@@ -210,6 +210,10 @@ The K cases of the review were run on the RTL of 2.1 (run r37, `make
 cases-on-2.1` in CI). Both K1 cases fail there and pass on the base. The K2
 sweep passes on both under the base's rule, since K2 is a fault of the
 documents, and fails on both under the rule that the 2.1 documents stated.
+CI (`.ci/run`, which runs `make ci`, 23 steps) passed on commit 8e9ae93 in a
+clean clone with an empty HOME, in 13 minutes. Its first run, on commit
+8c66be3, had failed on the held-request proof alone, whose script did not
+yet read the version cells that the register port now instantiates.
 
 ### Trial layout
 
@@ -237,11 +241,11 @@ from run r30.
 | Scan shift, four-state reset, targets, spares | pass | pass |
 | Version cells | not applicable (a constant of the read multiplexer) | pass |
 
-Run r36 failed on three checks that compare with committed files, as a
+Run r36 failed on two checks that compare with committed files, as a
 trial must: the rebuilt Liberty views (the trial's views are not committed,
 and its abstract equals that of 2.1), and the recorded setup slack and wire
-length, which are those of release 2.0 and which the trial beats. The three
-items are on the pending list (`signoff/pending`), and run r39 repeated the
+length, which are those of release 2.0 and which the trial beats. Their items
+are on the pending list (`signoff/pending`), and run r39 repeated the
 sign-off with it: **SIGNOFF OPEN** in both configurations (30 and 28
 checks passed, nothing failed outside the pending list), with every script
 step passing. The trial is not signed off.
