@@ -43,3 +43,4 @@ r36,signoff,0.0421,0.0,0.0074,0,0,7390,"trial layout of the next base, make sign
 r37,bench,,,,,,,"cases of the base on the 2.1 RTL (make cases-on-2.1 at 2bb3233): K1 a and K1 b fail on 2.1 on their first error lines and pass on the base; K2 passes on both under the base's rule and fails on both under the rule of 2.1's documents; three new faults caught"
 r38,analysis,,,,,,,"make analysis on 2.1 (build of r30; the same tables from r35) and on the trial of r36, at 941 and 800 ps: power by group and unit summing to sign-off's totals, gating, held cycles, cells and area by class and stage, SLVT slack, AUX.2 markers against 1.1; SRAM clocks 17.2 mW of 52.5 at 941 ps, largest opportunity SRAM clock gating about 11.7 mW (estimate)"
 r39,signoff,0.0421,0.0,0.0074,0,0,7390,"make signoff of the trial layout in the working tree at cfb9ef3 with signoff/pending: SIGNOFF OPEN at 941 ps (30 passed; open: rebuilt, record) and at 800 ps (28 passed; open: record); layout that of r36; scripts passed"
+r40,signoff,,,,,0,,"four further draws of the DRC deck (seeds 1 to 4, 57 of 285 windows each) on the trial layout of r36 (GDS 68b1c2db...): 0 markers beyond stock rules in each; 130,032 to 131,755 stock markers; union of windows unknown"

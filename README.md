@@ -319,7 +319,9 @@ all of the stock DRC markers (AUX.2 rules), as in 2.0 and 2.1.
   the scatterer stream input keeps the least setup margin at 800 ps
   (+42.1 ps).
 - The kit's DRC deck runs on a sample of 57 of the die's 285 windows in each
-  draw, and only the default draw ran on the trial, with 0 judged markers.
+  draw. Five draws ran on the trial (the default one in run r36 and seeds 1
+  to 4 in run r40), each with 0 judged markers, and the union of their
+  windows is unknown.
   The stock markers, which sign-off does not judge, are 130,678, almost all
   in the grid vias' AUX.2 rules (run r36, and by rule in run r38).
 - The SRAM macros have a typical timing view only, and their power is the
