@@ -138,22 +138,35 @@ place_macro -macro_name [$replica0 getName] -orientation MY \
 place_macro -macro_name [$replica1 getName] -orientation R0 \
   -location [list [expr {$core_right - [macro_width $replica1]}] $core_bottom]
 
+# The west edges of the four north macros, in um, for a core that starts at
+# core_left and is core_width wide, with the channel settings in the dict.
+proc north_macro_columns {core_left core_width channels} {
+  dict with channels {
+    set ingest_centre [expr {$core_left + $ingest_channel_share * $core_width}]
+    set sort_centre   [expr {$core_left + $sort_channel_share * $core_width}]
+  }
+  dict create \
+    table0 [expr {$ingest_centre - $ingest_channel / 2 - [macro_width $::table0]}] \
+    table1 [expr {$ingest_centre + $ingest_channel / 2}] \
+    list   [expr {$sort_centre - $sort_channel / 2 - [macro_width $::sort_list]}] \
+    counts [expr {$sort_centre + $sort_channel / 2}]
+}
+set north_columns [north_macro_columns $core_left $core_width [dict create \
+  ingest_channel $ingest_channel ingest_channel_share $ingest_channel_share \
+  sort_channel $sort_channel sort_channel_share $sort_channel_share]]
+
 # scatterer tables on the north edge, west of centre, pins facing the ingest channel
-set ingest_centre [expr {$core_left + $ingest_channel_share * $core_width}]
 set table_bottom  [expr {$core_top - [macro_height $table0]}]
 place_macro -macro_name [$table0 getName] -orientation MY \
-  -location [list [expr {$ingest_centre - $ingest_channel / 2 - [macro_width $table0]}] $table_bottom]
+  -location [list [dict get $north_columns table0] $table_bottom]
 place_macro -macro_name [$table1 getName] -orientation R0 \
-  -location [list [expr {$ingest_centre + $ingest_channel / 2}] $table_bottom]
+  -location [list [dict get $north_columns table1] $table_bottom]
 
 # list and counts on the north edge, east of centre, pins facing the sort channel
-set sort_centre [expr {$core_left + $sort_channel_share * $core_width}]
 place_macro -macro_name [$sort_list getName] -orientation MY \
-  -location [list [expr {$sort_centre - $sort_channel / 2 - [macro_width $sort_list]}] \
-                  [expr {$core_top - [macro_height $sort_list]}]]
+  -location [list [dict get $north_columns list] [expr {$core_top - [macro_height $sort_list]}]]
 place_macro -macro_name [$sort_counts getName] -orientation R0 \
-  -location [list [expr {$sort_centre + $sort_channel / 2}] \
-                  [expr {$core_top - [macro_height $sort_counts]}]]
+  -location [list [dict get $north_columns counts] [expr {$core_top - [macro_height $sort_counts]}]]
 
 foreach inst [list $replica0 $replica1 $table0 $table1 $sort_list $sort_counts] {
   $inst setPlacementStatus FIRM
@@ -243,10 +256,201 @@ set_io_pin_constraint -region bottom:[expr {$west_x + $macro_halo}]-[expr {$east
 set scan_left  [expr {$west_x + $macro_halo}]
 set scan_step  [expr {($east_x - $macro_halo - $scan_left) / $scan_chains}]
 
+# map_frozen_pins places the pins of the frozen table in this outline. The
+# table was written in the base outline, whose features follow from the base
+# settings (reference_floorplan in common.tcl). Along each edge a pin's centre
+# moves by a piecewise-linear map between anchor points, each a feature of
+# both outlines:
+#   west and east edges  the replica tops, so the pins keep their height above
+#                        the replicas that they sit on;
+#   north edge           the west edge of table 0, the east edge of table 1,
+#                        the west edge of the list and the east edge of the
+#                        counts, so the stream pins keep their place over the
+#                        ingest channel and the register port its place east
+#                        of the counts;
+#   south edge           the inner edges of the two replicas' halos, so the
+#                        scan pins stay spread between the replicas.
+# Beyond the outermost anchors a pin keeps its distance from them. Where a
+# stretch of edge only moves, it moves by a whole number of 0.192 um, a common
+# multiple of the pin layers' track pitches, rounded down (west or south), so
+# the pins keep their tracks and their spacing; where it shrinks or grows, each pin goes to the nearest track
+# of its layer. The map must keep each edge's order and each layer's spacing,
+# or the stage stops.
+proc map_position {anchors position} {
+  set count [llength $anchors]
+  lassign [lindex $anchors 0] old new
+  if {$position <= $old} { return [list [expr {$position + $new - $old}] shift] }
+  lassign [lindex $anchors end] old new
+  if {$position >= $old} { return [list [expr {$position + $new - $old}] shift] }
+  for {set index 1} {$index < $count} {incr index} {
+    lassign [lindex $anchors [expr {$index - 1}]] old1 new1
+    lassign [lindex $anchors $index] old2 new2
+    if {$position > $old2} continue
+    if {abs(($new1 - $old1) - ($new2 - $old2)) < 1e-6} { return [list [expr {$position + $new1 - $old1}] shift] }
+    return [list [expr {$new1 + ($position - $old1) * ($new2 - $new1) / ($old2 - $old1)}] scaled]
+  }
+}
+
+proc map_frozen_pins {table} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   $::dbu
+  set common_pitch 0.192
+
+  # the base outline and its features
+  set reference $::reference_floorplan
+  set stream [open [dict get $reference outline]]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(die_width_um|die_height_um)\s+([\d.]+)} $line -> key value]} { set old($key) $value }
+  }
+  close $stream
+  set margin [dict get $reference core_margin]
+  set halo   [dict get $reference macro_halo]
+  set old_core_width [expr {$old(die_width_um) - 2 * $margin}]
+  set old_columns [north_macro_columns $margin $old_core_width $reference]
+
+  # the same features in this outline
+  lassign [box_of $::replica0] - - rep0_right rep_top
+  lassign [box_of $::replica1] rep1_left - - -
+  lassign [box_of $::table1] - - table1_right -
+  lassign [box_of $::sort_counts] - - counts_right -
+  set old_rep_top [expr {$margin + [macro_height $::replica0]}]
+  set old_rep0_right [expr {$margin + [macro_width $::replica0]}]
+  set old_rep1_left [expr {$margin + $old_core_width - [macro_width $::replica1]}]
+
+  set anchors(west)  [list [list $old_rep_top $rep_top]]
+  set anchors(east)  $anchors(west)
+  set anchors(north) [list \
+    [list [dict get $old_columns table0] [dict get $::north_columns table0]] \
+    [list [expr {[dict get $old_columns table1] + [macro_width $::table1]}] $table1_right] \
+    [list [dict get $old_columns list] [dict get $::north_columns list]] \
+    [list [expr {[dict get $old_columns counts] + [macro_width $::sort_counts]}] $counts_right]]
+  set anchors(south) [list [list [expr {$old_rep0_right + $halo}] [expr {$rep0_right + $::macro_halo}]] \
+                           [list [expr {$old_rep1_left - $halo}] [expr {$rep1_left - $::macro_halo}]]]
+
+  # A shift is rounded down to the common pitch.
+  foreach edge {west east north south} {
+    set rounded {}
+    foreach pair $anchors($edge) {
+      lassign $pair from to
+      set shift [expr {$common_pitch * floor(($to - $from) / $common_pitch + 1e-6)}]
+      lappend rounded [list $from [expr {$from + $shift}]]
+    }
+    set anchors($edge) $rounded
+  }
+
+  set die_width  $::die_width
+  set die_height $::die_height
+  set pins {}
+  set stream [open $table]
+  foreach line [split [read $stream] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name layer x1 y1 x2 y2 status
+    if {$x1 <= 0.001} {
+      set edge west
+    } elseif {$x2 >= $old(die_width_um) - 0.001} {
+      set edge east
+    } elseif {$y1 <= 0.001} {
+      set edge south
+    } elseif {$y2 >= $old(die_height_um) - 0.001} {
+      set edge north
+    } else {
+      utl::error FLW 15 "$table: pin $name lies on no edge of the base outline"
+    }
+    if {$edge in {west east}} {
+      set centre [expr {($y1 + $y2) / 2}]
+      set half   [expr {($y2 - $y1) / 2}]
+    } else {
+      set centre [expr {($x1 + $x2) / 2}]
+      set half   [expr {($x2 - $x1) / 2}]
+    }
+    lassign [map_position $anchors($edge) $centre] mapped how
+    if {$how eq "scaled"} {
+      set direction [expr {$edge in {west east} ? "y" : "x"}]
+      set tracks [[$block findTrackGrid [$tech findLayer $layer]] [expr {$direction eq "y" ? "getGridY" : "getGridX"}]]
+      set best ""
+      foreach track $tracks {
+        if {$best eq "" || abs($track / double($dbu) - $mapped) < abs($best - $mapped)} { set best [expr {$track / double($dbu)}] }
+      }
+      set mapped $best
+    }
+    switch $edge {
+      west  { set box [list 0 [expr {$mapped - $half}] [expr {$x2 - $x1}] [expr {$mapped + $half}]] }
+      east  { set box [list [expr {$die_width - ($x2 - $x1)}] [expr {$mapped - $half}] $die_width [expr {$mapped + $half}]] }
+      south { set box [list [expr {$mapped - $half}] 0 [expr {$mapped + $half}] [expr {$y2 - $y1}]] }
+      north { set box [list [expr {$mapped - $half}] [expr {$die_height - ($y2 - $y1)}] [expr {$mapped + $half}] $die_height] }
+    }
+    lappend pins [list $edge $centre $mapped $name $layer $box $status]
+  }
+  close $stream
+
+  # Order along each edge, and on each layer no two pins of an edge closer
+  # than the closest two of the table.
+  foreach edge {west east north south} {
+    set along [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]]
+    foreach pin $along {
+      lassign $pin - centre - - layer
+      if {[info exists previous($layer)]} {
+        set gap [expr {$centre - $previous($layer)}]
+        if {![info exists closest($layer)] || $gap < $closest($layer)} { set closest($layer) $gap }
+      }
+      set previous($layer) $centre
+    }
+    array unset previous
+  }
+  foreach edge {west east north south} {
+    set along [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]]
+    set low  [expr {$edge in {west east} ? $::core_bottom : 0}]
+    set high [expr {$edge in {west east} ? $::core_top : $die_width}]
+    set last ""
+    array unset last_on
+    foreach pin $along {
+      lassign $pin - centre mapped name layer
+      if {$mapped < $low || $mapped > $high} { utl::error FLW 16 "pin $name maps to $mapped um, off its $edge edge" }
+      if {$last ne "" && $mapped <= [lindex $last 1] + 0.001} {
+        utl::error FLW 17 "pins [lindex $last 0] and $name change order on the $edge edge"
+      }
+      if {[info exists last_on($layer)]} {
+        lassign $last_on($layer) other new_centre
+        if {$mapped - $new_centre < $closest($layer) - 0.001} {
+          utl::error FLW 18 "pins $other and $name on $layer come closer than any two in the table"
+        }
+      }
+      set last [list $name $mapped]
+      set last_on($layer) [list $name $mapped]
+    }
+  }
+
+  foreach pin $pins {
+    lassign $pin edge - - name layer box status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { utl::error FLW 12 "$table names $name, which the design has no port for" }
+    set shape [odb::dbBPin_create $bterm]
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $shape [$tech findLayer $layer] \
+      [expr {int(round($x1 * $dbu))}] [expr {int(round($y1 * $dbu))}] \
+      [expr {int(round($x2 * $dbu))}] [expr {int(round($y2 * $dbu))}]
+    $shape setPlacementStatus [string map {FIXED FIRM} $status]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} { utl::error FLW 13 "port [$bterm getName] has no pin in $table" }
+  }
+  puts "\[stage\] [llength $pins] signal pins mapped from $table"
+  foreach edge {west east north south} {
+    set moves [lsort -unique [lmap anchor $anchors($edge) { format %.3f [expr {[lindex $anchor 1] - [lindex $anchor 0]}] }]]
+    puts "\[stage\]   $edge edge: anchors moved by $moves um"
+  }
+}
+
 # The pins of release 1.1 are frozen: once their table exists, every signal
 # pin takes its shape from it, and the constraints above only record how the
-# pins were first placed.
-if {[file exists $frozen_pins]} {
+# pins were first placed. In an outline other than the base's, each pin keeps
+# its edge, layer and order, and moves with the features that it serves (see
+# map_frozen_pins below).
+if {[file exists $frozen_pins] && $pin_placement eq "mapped"} {
+  map_frozen_pins $frozen_pins
+} elseif {[file exists $frozen_pins]} {
   set tech [ord::get_db_tech]
   set placed 0
   set stream [open $frozen_pins]

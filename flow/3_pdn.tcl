@@ -34,18 +34,16 @@ strap core M9 $m9_strap
 
 add_pdn_connect -grid core -layers {M1 M2}
 
-# The stacks under the M5 straps take two cuts a rail, split on M3, and each
-# M5 to M6 crossing takes four. The deck flags every cut that is narrower than
-# the metal above it, and the split keeps each M3 landing as narrow as its cut.
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 2 -split_cuts {M3 0.054}
-add_pdn_connect -grid core -layers {M5 M6} -max_rows 2 -max_columns 2
+# The stacks under the M5 straps and the M5 to M6 crossings take the cuts
+# that the settings give (via_cuts_m2_m5 and via_cuts_m5_m6).
+add_pdn_connect -grid core -layers {M2 M5} {*}$via_cuts_m2_m5
+add_pdn_connect -grid core -layers {M5 M6} {*}$via_cuts_m5_m6
 
 # The default via arrays above M6 are denser than the rule deck allows, so the
-# cut pitch spreads them. The wide V6 cuts need 0.34 um across, and two columns
-# keep each array within the 0.544 um of the M7 strap.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.12} -max_columns 2
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.12 0.12}
-add_pdn_connect -grid core -layers {M7 M9} -cut_pitch {0.12 0.12}
+# cut pitch spreads them (the M6 to M7 arrays as the settings give).
+add_pdn_connect -grid core -layers {M6 M7} {*}$via_cuts_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} {*}$via_cuts_m7_m8
+add_pdn_connect -grid core -layers {M7 M9} {*}$via_cuts_m7_m9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # ------------------------------------------------------------------------------

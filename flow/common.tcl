@@ -4,6 +4,16 @@
 
 source flow/settings.tcl
 
+# The base outline's floorplan settings, which a layout of another outline
+# maps the frozen pins from.
+set reference_floorplan [dict create outline $frozen_outline core_margin $core_margin macro_halo $macro_halo \
+  ingest_channel $ingest_channel ingest_channel_share $ingest_channel_share \
+  sort_channel $sort_channel sort_channel_share $sort_channel_share]
+
+# A second outline differs from the base only in settings, which its own file
+# gives on top of these (LAYOUT_SETTINGS).
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} { source $::env(LAYOUT_SETTINGS) }
+
 # ------------------------------------------------------------------------------
 # Tool hooks
 # ------------------------------------------------------------------------------

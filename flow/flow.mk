@@ -58,12 +58,49 @@ CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 # Folders
 # ------------------------------------------------------------------------------
 SYNTH_DIR       := build/synth
-FLOW_DIR        := build/flow
 NETLIST         := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# ------------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------------
+# LAYOUT=base (the default) builds release 3.0's layout in build/flow.
+# LAYOUT=compact builds the compact derivative of release 4.0 from the same
+# netlist in build/compact/flow: the same scripts, with the settings of
+# flow/settings_compact.tcl on top of the base's, its own outline, sign-off
+# configurations, hand-off folder and pictures.
+LAYOUT ?= base
+ifeq ($(LAYOUT),compact)
+LAYOUT_BUILD        := build/compact
+LAYOUT_SETTINGS     := flow/settings_compact.tcl
+LAYOUT_OUTLINE      := signoff/outline_compact.txt
+LAYOUT_NAME         := $(DESIGN_TOP)-compact
+LAYOUT_CONFIG       := signoff/$(DESIGN_TOP)_compact.toml
+LAYOUT_CONFIG_1250  := signoff/$(DESIGN_TOP)_compact_1250.toml
+LAYOUT_HANDOFF      := handoff/4.0
+LAYOUT_PICTURE      := doc/layout_compact
+LAYOUT_FEED_FILE    := signoff/$(DESIGN_TOP)_compact.feed.toml
+LAYOUT_TITLE        := the compact derivative (release 4.0)
+START_UTILIZATION   := 58
+else ifeq ($(LAYOUT),base)
+LAYOUT_BUILD        := build
+LAYOUT_SETTINGS     :=
+LAYOUT_OUTLINE      := signoff/outline.txt
+LAYOUT_NAME         := $(DESIGN_TOP)
+LAYOUT_CONFIG       := signoff/$(DESIGN_TOP).toml
+LAYOUT_CONFIG_1250  := signoff/$(DESIGN_TOP)_1250.toml
+LAYOUT_HANDOFF      := handoff/3.0
+LAYOUT_PICTURE      := doc/layout
+LAYOUT_FEED_FILE    := signoff/$(DESIGN_TOP).feed.toml
+LAYOUT_TITLE        := release 3.0
+START_UTILIZATION   := 48
+else
+$(error LAYOUT is base or compact, not $(LAYOUT))
+endif
+FLOW_DIR        := $(LAYOUT_BUILD)/flow
 
 export DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES SDC_FUNC SDC_SHIFT THREADS CLK_PERIOD_PS
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES LIB_FILES_FAST LIB_FILES_TYPICAL
-export DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_DIR FLOW_DIR NETLIST
+export DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_DIR FLOW_DIR NETLIST LAYOUT_SETTINGS
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -97,7 +134,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # Layout stages
 # ------------------------------------------------------------------------------
 # Each stage reads the database of the one before and writes its own.
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILES)
+LAYOUT_COMMON := flow/settings.tcl $(LAYOUT_SETTINGS) flow/common.tcl $(PNR_HOOKS) $(SDC_FILES)
 
 define layout_stage
 $(FLOW_DIR)/$(1).sha: $(2) flow/$(1).tcl $(LAYOUT_COMMON) FORCE
@@ -109,7 +146,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	@grep -h '^\[stage\]' $(FLOW_DIR)/$(1).log || true
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(NETLIST) signoff/outline.txt flow/pins.txt))
+$(eval $(call layout_stage,1_floorplan,$(NETLIST) $(LAYOUT_OUTLINE) flow/pins.txt))
 $(eval $(call layout_stage,2_taps,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,$(FLOW_DIR)/2_taps.odb))
 $(eval $(call layout_stage,4_scan_swap,$(FLOW_DIR)/3_pdn.odb))
@@ -168,7 +205,7 @@ run-script:
 # Placed views
 # ------------------------------------------------------------------------------
 PLACED_DEF   := $(FLOW_DIR)/$(DESIGN_TOP).placed.def
-PLACED_PNG   := doc/layout_placed.png
+PLACED_PNG   := $(LAYOUT_PICTURE)_placed.png
 
 $(PLACED_DEF): $(FLOW_DIR)/7_detail_place.odb
 	@test -f $@ || { echo "$@ is missing"; exit 1; }
@@ -193,7 +230,7 @@ FINAL_DEF     := $(FLOW_DIR)/$(DESIGN_TOP).final.def
 FINAL_NETLIST := $(FLOW_DIR)/$(DESIGN_TOP).final.v
 FINAL_SPEF    := $(FLOW_DIR)/$(DESIGN_TOP).final.spef
 FINAL_GDS     := $(FLOW_DIR)/$(DESIGN_TOP).gds
-ROUTED_PNG    := doc/layout.png
+ROUTED_PNG    := $(LAYOUT_PICTURE).png
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
 	@test -f $@ || { echo "$@ is missing"; exit 1; }
@@ -291,9 +328,9 @@ views: $(VIEW_FILES)
 # make handoff copies the abstract and the Liberty into handoff/, where sign-off
 # compares each with its rebuilt view. GDS, netlist and SPEF stay in the build.
 # A view that names one of the tools or a path of the kit is not copied. The
-# layout of this tree is a trial, so handoff/3.0 is written only for the
-# release of 3.0.
-HANDOFF_DIR     := handoff/3.0
+# folder is the layout's: handoff/3.0 for the base, handoff/4.0 for the
+# compact derivative.
+HANDOFF_DIR     := $(LAYOUT_HANDOFF)
 HANDOFF_FILES   := $(patsubst $(VIEWS_DIR)/%,$(HANDOFF_DIR)/%,$(filter %.lib %.lef,$(VIEW_FILES)))
 handoff_refused := $(foreach word,$(SYNTH) $(PNR) $(SIM) $(EQUIV) $(FLOW_HOME) $(PDK_ROOT),-e '$(word)')
 
@@ -326,10 +363,24 @@ floorplan-check-bad:
 	  grep -q '^FAIL rx_\*, casc_in_\* on the left edge' $(FLOW_DIR)/floorplan_check_bad.log || { echo "sample pins not caught"; exit 1; }; \
 	  echo "bad floorplan caught (exit $$status)"
 
+# Each layout checked against the other's settings must fail, on the
+# utilization at least: the compact derivative starts at 58% of its core, the
+# base at 48% of its own.
+CROSS_SETTINGS := $(if $(LAYOUT_SETTINGS),,flow/settings_compact.tcl)
+
+.PHONY: floorplan-check-cross
+floorplan-check-cross: $(PLACED_DEF)
+	@CHECK_DEF=$(PLACED_DEF) LAYOUT_SETTINGS="$(CROSS_SETTINGS)" $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/floorplan_check_cross.log 2>&1; status=$$?; \
+	  grep -E '^FAIL' $(FLOW_DIR)/floorplan_check_cross.log | head -20; \
+	  if [ $$status -eq 0 ]; then echo "the check passed the $(LAYOUT) floorplan against the other layout's settings"; exit 1; fi; \
+	  grep -q '^FAIL utilization' $(FLOW_DIR)/floorplan_check_cross.log || { echo "utilization not caught"; exit 1; }; \
+	  echo "$(LAYOUT) floorplan against the other layout's settings caught (exit $$status)"
+
 # ------------------------------------------------------------------------------
 # Early sign-off and equivalence
 # ------------------------------------------------------------------------------
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG ?= $(LAYOUT_CONFIG)
 PLACED_NETLIST := $(FLOW_DIR)/$(DESIGN_TOP).placed.v
 
 .PHONY: early equiv
@@ -372,7 +423,7 @@ SIGNOFF_FLAGS ?= $(if $(filter 1,$(RELEASE)),--release,$(if $(filter 1,$(RECORD)
 # outline of release 1.1 (those of 2.0 and 2.1 are equal to them), and the
 # second one at the 1.25 GHz grade (800 ps), with the testbench and its power
 # workload at that period and cfg_clk at the chip's 10 ns.
-SIGNOFF_CONFIG_1250 ?= signoff/$(DESIGN_TOP)_1250.toml
+SIGNOFF_CONFIG_1250 ?= $(LAYOUT_CONFIG_1250)
 DESIGN_1250         := build/design/$(DESIGN_TOP)_1250.json
 FROZEN_START        := build/release-1.1/src/build/eco1/flow/$(DESIGN_TOP).final.def
 
@@ -398,7 +449,35 @@ signoff-run-1250: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(DESIGN_1250)
 
 # The supply feed points of the configuration, from the straps of the final DEF.
 feed-points: $(FINAL_DEF)
-	@python3 scripts/feed_points.py $(FINAL_DEF)
+	@python3 scripts/feed_points.py $(FINAL_DEF) --phase $(or $(PHASE),25)
+
+# ------------------------------------------------------------------------------
+# Drop at each bump column phase
+# ------------------------------------------------------------------------------
+# make drop-phases runs the power and drop checks of the 800 ps configuration
+# once for each phase of the chip's bump columns, 0 to 45 um in 5 um steps,
+# PHASE_JOBS at a time, and writes the feed points of the worst phase into the
+# layout's feed file, which both of its configurations include. Each run has
+# its own folder under build/.../phases. A run of about six minutes needs
+# two cores and about 4 GB.
+PHASES      ?= 0 5 10 15 20 25 30 35 40 45
+PHASE_JOBS  ?= 5
+PHASES_DIR  := $(LAYOUT_BUILD)/phases
+LAYOUT_FEED := $(LAYOUT_FEED_FILE)
+
+.PHONY: drop-phases drop-phases-table
+drop-phases: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(DESIGN_1250) scripts/drop_phases.py scripts/feed_points.py
+	rm -rf $(PHASES_DIR)
+	python3 scripts/drop_phases.py configs --config $(SIGNOFF_CONFIG_1250) --feed $(LAYOUT_FEED) \
+	  --def $(FINAL_DEF) --out $(PHASES_DIR) --phases $(PHASES)
+	@printf '%s\n' $(PHASES) | xargs -P $(PHASE_JOBS) -I{} sh -c \
+	  'name=p$$(printf %02d {}); signoff run $(PHASES_DIR)/$$name.toml --only power,ir -j 2 --out $(PHASES_DIR)/$$name \
+	     > $(PHASES_DIR)/$$name.log 2>&1; tail -1 $(PHASES_DIR)/$$name.log'
+	$(MAKE) --no-print-directory drop-phases-table
+
+drop-phases-table:
+	python3 scripts/drop_phases.py table --feed $(LAYOUT_FEED) --def $(FINAL_DEF) --out $(PHASES_DIR) \
+	  --phases $(PHASES) --title "$(LAYOUT_TITLE)" $(if $(filter 1,$(WRITE_FEED)),--write)
 
 # ------------------------------------------------------------------------------
 # ID version cells
@@ -523,7 +602,7 @@ spares-trial-bad: $(FINAL_ODB) flow/spare_trial.tcl
 	  echo "moved cell caught (exit $$status)"
 
 # A picture of the placed groups alone, with the macros round them.
-SPARES_PNG    := doc/layout_spares.png
+SPARES_PNG    := $(LAYOUT_PICTURE)_spares.png
 SPARES_PREFIX := $(shell awk '$$2 == "spare_prefix" { print $$3 }' flow/settings.tcl)
 
 $(SPARES_PNG): $(PLACED_DEF) flow/picture.tcl scripts/png_palette.py

@@ -8,6 +8,7 @@
 set core_utilization     0.48
 set frozen_outline       signoff/outline.txt
 set frozen_pins          flow/pins.txt
+set pin_placement        frozen
 set core_aspect_ratio    1.3
 set core_margin          2.16
 set site_name            asap7sc7p5t
@@ -51,6 +52,19 @@ set m7_strap             {width 0.544 spacing 2.456 pitch 6.0  offset 3.728}
 # would block the stacks beside it.
 set m8_strap             {width 2.000 spacing 1.000 pitch 12.5 offset 8.84}
 set m9_strap             {width 2.000 spacing 1.000 pitch 6.0  offset 3.00}
+
+# The stacks under the M5 straps take two cuts a rail, split on M3, and each
+# M5 to M6 crossing takes four. The deck flags every cut that is narrower than
+# the metal above it, and the split keeps each M3 landing as narrow as its cut.
+set via_cuts_m2_m5       {-max_columns 2 -split_cuts {M3 0.054}}
+set via_cuts_m5_m6       {-max_rows 2 -max_columns 2}
+
+# The default via arrays above M6 are denser than the rule deck allows, so the
+# cut pitch spreads them. The wide V6 cuts need 0.34 um across, and two columns
+# keep each array within the 0.544 um of the M7 strap.
+set via_cuts_m6_m7       {-cut_pitch {0.34 0.12} -max_columns 2}
+set via_cuts_m7_m8       {-cut_pitch {0.12 0.12}}
+set via_cuts_m7_m9       {-cut_pitch {0.12 0.12}}
 
 # ------------------------------------------------------------------------------
 # Scan
