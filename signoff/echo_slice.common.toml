@@ -3,25 +3,6 @@
 # Sign-off settings shared by every release and grade of the echo slice
 # ============================================================================
 
-# supply feed points for the drop analysis
-[power]
-# The chip grid has a bump of each supply every 50 um in both directions, and
-# each bump feeds the nearest M9 strap of its supply. The block's grid is
-# designed for at most 1% of drop, against the limit of 2%. The points below
-# are written by scripts/feed_points.py from the final DEF.
-sources.VDD = [
-  ["M9", 26.160, 25.000], ["M9", 74.160, 25.000], ["M9", 122.160, 25.000],
-  ["M9", 176.160, 25.000], ["M9", 26.160, 75.000], ["M9", 74.160, 75.000],
-  ["M9", 122.160, 75.000], ["M9", 176.160, 75.000], ["M9", 26.160, 125.000],
-  ["M9", 74.160, 125.000], ["M9", 122.160, 125.000], ["M9", 176.160, 125.000],
-]
-sources.VSS = [
-  ["M9", 23.160, 25.000], ["M9", 77.160, 25.000], ["M9", 125.160, 25.000],
-  ["M9", 173.160, 25.000], ["M9", 23.160, 75.000], ["M9", 77.160, 75.000],
-  ["M9", 125.160, 75.000], ["M9", 173.160, 75.000], ["M9", 23.160, 125.000],
-  ["M9", 77.160, 125.000], ["M9", 125.160, 125.000], ["M9", 173.160, 125.000],
-]
-
 # macros
 [[macro]]
 name = "fakeram_256x128"

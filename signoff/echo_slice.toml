@@ -3,7 +3,8 @@
 # Sign-off configuration of the echo slice at 941 ps
 # ============================================================================
 
-include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml", "signoff/echo_slice.files.toml"]
+include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml", "signoff/echo_slice.files.toml",
+           "signoff/echo_slice.feed.toml"]
 design  = "design.json"
 
 # modes

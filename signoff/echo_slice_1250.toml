@@ -6,7 +6,8 @@
 # The same layout and limits as the main configuration, timed at the 1.25 GHz
 # grade. Its design description differs from design.json in the period of clk,
 # and its runs and the power workload take cfg_clk at the chip's 10 ns.
-include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml", "signoff/echo_slice.files.toml"]
+include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml", "signoff/echo_slice.files.toml",
+           "signoff/echo_slice.feed.toml"]
 name    = "echo_slice-1250"
 design  = "build/design/echo_slice_1250.json"
 
