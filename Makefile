@@ -28,20 +28,42 @@ signoff-lock:
 # ------------------------------------------------------------------------------
 # Complete sign-off
 # ------------------------------------------------------------------------------
-# make signoff builds this tree's layout, the 1.1 layout that its frozen check
-# compares with, and signs it off at 941 ps and at 800 ps, one after the
-# other. It then runs the project's own scripts on the final layout: scan
-# shift, four-state reset, targets at both periods, the spare cells, the ID
-# version cells and the targets of release 3.0 (make recovery). Every
-# part runs, and any failure fails the target. Releases 2.0 and 2.1 are signed
-# off from their own commits by make release-2.0 and make release-2.1.
-.PHONY: signoff
+# make signoff builds and signs off every layout in this tree, one after the
+# other: release 3.0's (LAYOUT=base) and the compact derivative of release 4.0
+# (LAYOUT=compact). make signoff-compact signs off the compact layout alone,
+# and make signoff-base release 3.0's alone; RECORD=1 and RELEASE=1 pass on.
+#
+# For each layout, make signoff-layout builds it, the 1.1 layout that its
+# frozen check compares with, and signs it off at 941 ps and at 800 ps. It then
+# runs the project's own scripts on the final layout: scan shift, four-state
+# reset, targets at both periods, the spare cells and the ID version cells,
+# and the layout's own release targets: for release 3.0 its recovery targets
+# (make recovery) and the comparison of its GDS with that of run r44, for the
+# compact derivative the targets of release 4.0 (make derivative). Every part
+# runs, and any failure fails the target. Releases 2.0 and 2.1 are signed off
+# from their own commits by make release-2.0 and make release-2.1.
+LAYOUT_STEPS_base    := scan-shift reset-sim targets targets-1250 spares-check-final version-cells recovery gds-check-3.0
+LAYOUT_STEPS_compact := scan-shift reset-sim targets targets-1250 spares-check-final version-cells derivative
+
+.PHONY: signoff signoff-base signoff-compact signoff-layout
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layout LAYOUT=base || status=1; \
+	$(MAKE) --no-print-directory signoff-layout LAYOUT=compact || status=1; \
+	exit $$status
+
+signoff-base:
+	$(MAKE) --no-print-directory signoff-layout LAYOUT=base
+
+signoff-compact:
+	$(MAKE) --no-print-directory signoff-layout LAYOUT=compact
+
+signoff-layout:
 	$(MAKE) --no-print-directory gds views picture-routed $(FROZEN_START) $(DESIGN_1250)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-run-1250 || status=1; \
-	for step in scan-shift reset-sim targets targets-1250 spares-check-final version-cells recovery; do \
+	for step in $(LAYOUT_STEPS_$(LAYOUT)); do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -55,7 +77,24 @@ CI_STEPS := check-sine model-test bench bench-1250 sim bench-random-start surviv
             liberty-budget liberty-budget-1250 liberty-budget-bad signoff-function place \
             spares-check spares-check-bad version-cells-placed version-cells-bad \
             floorplan-check floorplan-check-bad equiv early \
-            bench-1250-cfg-9.2 cases-on-2.1 k2-rule-2.1-on-base gates-formal-bad gate-checks-bad
+            bench-1250-cfg-9.2 cases-on-2.1 k2-rule-2.1-on-base gates-formal-bad gate-checks-bad \
+            compact-place compact-floorplan-check compact-floorplan-check-cross compact-early
+
+# The compact derivative's steps: its flow through placement from the same
+# netlist, its floorplan check against its own settings and against the
+# base's, and the early sign-off of its placed layout.
+.PHONY: compact-place compact-floorplan-check compact-floorplan-check-cross compact-early
+compact-place:
+	$(MAKE) --no-print-directory LAYOUT=compact place
+
+compact-floorplan-check:
+	$(MAKE) --no-print-directory LAYOUT=compact floorplan-check
+
+compact-floorplan-check-cross:
+	$(MAKE) --no-print-directory LAYOUT=compact floorplan-check-cross
+
+compact-early:
+	$(MAKE) --no-print-directory LAYOUT=compact early
 
 .PHONY: ci
 ci:

@@ -286,7 +286,7 @@ recovery-tables:
 	    libs=$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $$script libs) && \
 	    spef=$$(python3 $(ANALYSIS_SCRIPTS)/signoff_inputs.py $$script spef) || exit 1; \
 	    LEAD_LIBS="$$libs" LEAD_SPEF=$$spef LEAD_DEF=$(RECOVERY_DEF) CLK_PERIOD_PS=$$period \
-	      LEAD_TABLE=$(RECOVERY_OUT)/lead_$${period}_$$corner.tsv \
+	      LEAD_TABLE=$(RECOVERY_OUT)/lead_$${period}_$$corner.tsv LEAD_HOLD_TABLE=$(RECOVERY_OUT)/sram_hold_$${period}_$$corner.tsv \
 	      $(call analysis_run,$(ANALYSIS_SCRIPTS)/sram_lead.tcl,$(RECOVERY_OUT)/lead_$${period}_$$corner.log); \
 	  done; \
 	done
@@ -317,3 +317,64 @@ recovery-bad:
 	@python3 $(ANALYSIS_SCRIPTS)/recovery_bad.py --tables $(RECOVERY_OUT) --final $(RECOVERY_FINAL) \
 	  --signoff-941 $(RECOVERY_941) --signoff-800 $(RECOVERY_800) --final-def $(RECOVERY_DEF) \
 	  --markers $(RECOVERY_MARKERS) --out $(RECOVERY_OUT)/bad
+
+# ==============================================================================
+# Release 4.0 targets
+# ==============================================================================
+# make LAYOUT=compact derivative judges the compact layout and its two
+# sign-offs against the targets of release 4.0 that the sign-off command does
+# not measure (scripts/analysis/derivative.py). The tables are those of make
+# recovery, made for the compact layout: hold buffers by class, layout facts,
+# and the SRAM clock lead and the hold into the SRAM inputs in sessions of
+# sign-off's own libraries and parasitics, one a period and corner.
+DERIVATIVE_OUT     ?= $(LAYOUT_BUILD)/analysis/derivative
+DERIVATIVE_941     ?= build/signoff/$(LAYOUT_NAME)
+DERIVATIVE_800     ?= build/signoff/$(LAYOUT_NAME)-1250
+DERIVATIVE_MARKERS ?= $(DERIVATIVE_941)/drc/violations.txt
+derivative_check    = python3 $(ANALYSIS_SCRIPTS)/derivative.py \
+                        --signoff 941 $(1)/941 --signoff 800 $(1)/800 \
+                        $(foreach period,$(ANALYSIS_PERIODS),$(foreach corner,$(RECOVERY_CORNERS),\
+                          --lead $(period) $(corner) $(2)/lead_$(period)_$(corner).tsv \
+                          --sram-hold $(period) $(corner) $(2)/sram_hold_$(period)_$(corner).tsv)) \
+                        --hold $(2)/hold_$(RECOVERY_FINAL).log --facts $(2)/final.json \
+                        --final-def $(FINAL_DEF) --markers $(3)
+
+.PHONY: derivative derivative-tables derivative-bad
+derivative: derivative-tables
+	@rm -rf $(DERIVATIVE_OUT)/signoff && mkdir -p $(DERIVATIVE_OUT)/signoff
+	@ln -s $(abspath $(DERIVATIVE_941)) $(DERIVATIVE_OUT)/signoff/941
+	@ln -s $(abspath $(DERIVATIVE_800)) $(DERIVATIVE_OUT)/signoff/800
+	@$(call derivative_check,$(DERIVATIVE_OUT)/signoff,$(DERIVATIVE_OUT),$(DERIVATIVE_MARKERS)) \
+	  > $(DERIVATIVE_OUT)/derivative.txt 2>&1; status=$$?; cat $(DERIVATIVE_OUT)/derivative.txt; exit $$status
+
+derivative-tables:
+	@$(MAKE) --no-print-directory recovery-tables RECOVERY_FLOW=$(FLOW_DIR) RECOVERY_OUT=$(DERIVATIVE_OUT) \
+	  RECOVERY_941=$(DERIVATIVE_941) RECOVERY_800=$(DERIVATIVE_800) RECOVERY_DEF=$(FINAL_DEF) \
+	  RECOVERY_MARKERS=$(DERIVATIVE_MARKERS)
+
+# The bad inputs: a copy of the 800 ps report with the VDD drop at 1.01%, an
+# SRAM hold table at FF with one SRAM at +5.99 ps, and a marker file with one
+# AUX.2 marker more than the bound. The check must fail on each of the three.
+DERIVATIVE_BAD := $(DERIVATIVE_OUT)/bad
+derivative-bad:
+	@test -f $(DERIVATIVE_OUT)/sram_hold_800_FF.tsv || { echo "run make derivative first"; exit 1; }
+	@rm -rf $(DERIVATIVE_BAD) && mkdir -p $(DERIVATIVE_BAD)/signoff/941 $(DERIVATIVE_BAD)/signoff/800 $(DERIVATIVE_BAD)/tables
+	@cp $(DERIVATIVE_OUT)/*.tsv $(DERIVATIVE_OUT)/hold_$(RECOVERY_FINAL).log $(DERIVATIVE_OUT)/final.json $(DERIVATIVE_BAD)/tables/
+	@cp $(DERIVATIVE_941)/report.json $(DERIVATIVE_BAD)/signoff/941/
+	@python3 -c 'import json, re, sys; r = json.load(open(sys.argv[1])); \
+	  items = r["checks"]["ir"]["items"]; \
+	  [item.update(text=re.sub(r"^[0-9.eE+-]+ %", "1.01 %", item["text"])) for item in items if item["name"] == "drop/VDD"]; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(DERIVATIVE_800)/report.json $(DERIVATIVE_BAD)/signoff/800/report.json
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$3 = "0.005990" } { print }' $(DERIVATIVE_OUT)/sram_hold_800_FF.tsv \
+	  > $(DERIVATIVE_BAD)/tables/sram_hold_800_FF.tsv
+	@{ n=$$(grep -c '\.AUX\.2 ' $(DERIVATIVE_MARKERS)); \
+	   cat $(DERIVATIVE_MARKERS); \
+	   i=$$n; while [ $$i -le 60000 ]; do echo 'V5.M6.AUX.2 1.000 1.000 1.100 1.100'; i=$$((i + 1)); done; \
+	 } > $(DERIVATIVE_BAD)/violations.txt
+	@$(call derivative_check,$(DERIVATIVE_BAD)/signoff,$(DERIVATIVE_BAD)/tables,$(DERIVATIVE_BAD)/violations.txt) \
+	  > $(DERIVATIVE_BAD)/derivative.txt 2>&1; status=$$?; grep -E 'FAIL' $(DERIVATIVE_BAD)/derivative.txt; \
+	  if [ $$status -eq 0 ]; then echo "the release 4.0 check passed bad inputs"; exit 1; fi; \
+	  for target in 'drop_VDD +800' 'sram_hold_ff +800' 'aux2_markers +941'; do \
+	    grep -qE "^$$target .*FAIL$$" $(DERIVATIVE_BAD)/derivative.txt || { echo "not caught: $$target"; exit 1; }; \
+	  done; \
+	  echo "drop of 1.01%, SRAM hold of +5.99 ps and 60,001 markers caught (exit $$status)"

@@ -14,7 +14,8 @@ KEY = "echo_slice_targets"
 
 # Targets of the echo_slice specification, sections 6 and 9. The floorplan
 # rounds the core to whole rows and sites and estimates the taps, so the
-# starting utilization may miss 48% by a little.
+# starting utilization may miss 48% by a little. The compact derivative
+# (section 17) starts at its own figure, which make passes.
 START_UTILIZATION_PCT       = 48.0
 START_UTILIZATION_TOLERANCE = 1.0
 ASPECT_RATIO                = 1.3
@@ -89,8 +90,9 @@ def check_layout(args, results):
     start = load_json(args.start, results, "start_utilization")
     if start:
         value = utilization(start)
-        results.judge(abs(value - START_UTILIZATION_PCT) <= START_UTILIZATION_TOLERANCE, "start_utilization",
-                      f"{value:.1f}% before placement, target {START_UTILIZATION_PCT:.0f}% "
+        target = args.start_utilization
+        results.judge(abs(value - target) <= START_UTILIZATION_TOLERANCE, "start_utilization",
+                      f"{value:.1f}% before placement, target {target:.0f}% "
                       f"within {START_UTILIZATION_TOLERANCE:.0f} point")
 
     final = load_json(args.final, results, "final_layout")
@@ -221,6 +223,8 @@ def main():
     parser.add_argument("--start", help="figures of the layout before placement")
     parser.add_argument("--report", help="sign-off report.json")
     parser.add_argument("--route-log", help="log of the global route stage")
+    parser.add_argument("--start-utilization", type=float, default=START_UTILIZATION_PCT,
+                        help="the layout's own starting utilization, in percent (the compact derivative's is 58)")
     args = parser.parse_args()
 
     if args.freeze:

@@ -9,12 +9,12 @@
 # By default the final layout, as the sign-off configuration or a file that it
 # includes names it. Give LAYOUT_DEF=build/flow/echo_slice.placed.def to check
 # the placed design.
-SCRIPTS_DIR     := build/scripts
-SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP).toml
-SIGNOFF_REPORT  ?= build/signoff/$(DESIGN_TOP)/report.json
+SCRIPTS_DIR     := $(LAYOUT_BUILD)/scripts
+SIGNOFF_CONFIG  ?= $(LAYOUT_CONFIG)
+SIGNOFF_REPORT  ?= build/signoff/$(LAYOUT_NAME)/report.json
 LAYOUT_DEF      ?= $(shell python3 scripts/config_value.py $(SIGNOFF_CONFIG) files def)
 START_LAYOUT    ?= $(FLOW_DIR)/4_scan_swap.odb
-OUTLINE         ?= signoff/outline.txt
+OUTLINE         ?= $(LAYOUT_OUTLINE)
 
 # The netlist is written from the layout itself, so that it is exactly the
 # one that sign-off reads. GATE_NETLIST can name another.
@@ -124,14 +124,14 @@ reset-sim-zero-bad: $(GATE_NETLIST) $(CELL_MODELS)
 # ------------------------------------------------------------------------------
 ROUTE_LOG     ?= $(FLOW_DIR)/9_global_route.log
 check_targets = python3 scripts/check_targets.py --start $(START_FACTS) --final $(LAYOUT_FACTS) \
-                  --report $(2) --route-log $(3) --outline $(1)
+                  --report $(2) --route-log $(3) --outline $(1) --start-utilization $(START_UTILIZATION)
 
 .PHONY: targets targets-1250 targets-bad outline-freeze
 targets: $(START_FACTS) $(LAYOUT_FACTS)
 	@$(call check_targets,$(OUTLINE),$(SIGNOFF_REPORT),$(ROUTE_LOG))
 
 # The same layout against the report of the 800 ps sign-off.
-SIGNOFF_REPORT_1250 ?= build/signoff/$(DESIGN_TOP)-1250/report.json
+SIGNOFF_REPORT_1250 ?= build/signoff/$(LAYOUT_NAME)-1250/report.json
 targets-1250: $(START_FACTS) $(LAYOUT_FACTS)
 	@$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_REPORT_1250)
 

@@ -77,3 +77,26 @@ foreach pin $srams {
 }
 close $out
 puts [format "LEAD MEAN %.4f ns over %d registers, %d SRAMs" $mean [llength $registers] [llength $srams]]
+
+# ------------------------------------------------------------------------------
+# Hold into the SRAMs
+# ------------------------------------------------------------------------------
+# With LEAD_HOLD_TABLE set, the worst hold slack into each SRAM's inputs, over
+# every input pin but the clock, in this session's corner. The timer takes the
+# derates and uncertainty of the constraints, as sign-off does.
+if {[info exists ::env(LEAD_HOLD_TABLE)] && $::env(LEAD_HOLD_TABLE) ne ""} {
+  set out [open $::env(LEAD_HOLD_TABLE) w]
+  puts $out "sram\tpins\thold_slack_ns\tendpoint"
+  foreach clock_pin $srams {
+    set cell [$clock_pin instance]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact $inputs $clock_pin]
+    set paths [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] != 1} { error "no hold path into the inputs of [get_full_name $cell]" }
+    set path [lindex $paths 0]
+    puts $out [format "%s\t%d\t%.6f\t%s" [get_full_name $cell] [llength $inputs] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+  puts "LEAD HOLD [llength $srams] SRAMs written to $::env(LEAD_HOLD_TABLE)"
+}
