@@ -29,6 +29,10 @@ set clock_layers         M4-M7
 set tap_master           TAPCELL_ASAP7_75t_L
 set tap_distance         25
 
+# Row pieces narrower than this are dropped where the rows are cut round the
+# macros (0: every piece is kept).
+set row_min_width        0.0
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
