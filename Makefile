@@ -78,12 +78,21 @@ CI_STEPS := check-sine model-test bench bench-1250 sim bench-random-start surviv
             spares-check spares-check-bad version-cells-placed version-cells-bad \
             floorplan-check floorplan-check-bad equiv early \
             bench-1250-cfg-9.2 cases-on-2.1 k2-rule-2.1-on-base gates-formal-bad gate-checks-bad \
-            compact-place compact-floorplan-check compact-floorplan-check-cross compact-early
+            compact-place compact-floorplan-check compact-floorplan-check-cross compact-early \
+            compact-liberty-budget compact-liberty-budget-1250
 
 # The compact derivative's steps: its flow through placement from the same
 # netlist, its floorplan check against its own settings and against the
-# base's, and the early sign-off of its placed layout.
-.PHONY: compact-place compact-floorplan-check compact-floorplan-check-cross compact-early
+# base's, the early sign-off of its placed layout, and the port budgets read
+# from its committed views (handoff/4.0) at both periods.
+.PHONY: compact-place compact-floorplan-check compact-floorplan-check-cross compact-early \
+        compact-liberty-budget compact-liberty-budget-1250
+compact-liberty-budget:
+	$(MAKE) --no-print-directory LAYOUT=compact liberty-budget
+
+compact-liberty-budget-1250:
+	$(MAKE) --no-print-directory LAYOUT=compact liberty-budget-1250
+
 compact-place:
 	$(MAKE) --no-print-directory LAYOUT=compact place
 

@@ -161,9 +161,9 @@ outline-freeze: $(LAYOUT_FACTS)
 # ------------------------------------------------------------------------------
 # Port budgets from the timing views
 # ------------------------------------------------------------------------------
-# The committed views by default. LIBERTY_DIR=build/flow/views reads the views
-# as just built.
-LIBERTY_DIR     ?= handoff/3.0
+# The layout's committed views by default (handoff/3.0, or handoff/4.0 with
+# LAYOUT=compact). LIBERTY_DIR=build/flow/views reads the views as just built.
+LIBERTY_DIR     ?= $(LAYOUT_HANDOFF)
 LIBERTY_BAD_DIR ?= $(SCRIPTS_DIR)/liberty_bad
 liberty_budget   = python3 scripts/liberty_budget.py --slow $(1)/$(DESIGN_TOP)_SS.lib --fast $(1)/$(DESIGN_TOP)_FF.lib \
                      --limits $(2) --config $(SIGNOFF_CONFIG) --design design.json
