@@ -358,3 +358,41 @@ reports its target missed: logic power 18.04 and 21.25 mW (P1), the least
 SRAM lead 10.4 ps at SS and 6.2 ps at FF (P2), 3,122 hold buffers (P3) and
 7,382.9 um2 of cell area (P4). Routed hold at FF is +10.2 ps. The
 specification, section 16.5, says what limits each.
+
+8 Findings against the release 4.0 plan
+=======================================
+
+The plan for release 4.0, the compact derivative (specification, section 17,
+in its first draft), was read against the requirements, the rest of the plan,
+the layout settings, the frozen pins, the sign-off configurations and the run
+record of 3.0's clean run, by one reviewer who had no part in the plan. The
+table below gives the four faults found. The plan was changed for three, and
+in part for the fourth.
+
+==== ======== ======================================================== ================================================ =============================
+Id   Severity Failing case                                             Fix                                              Covered by
+==== ======== ======================================================== ================================================ =============================
+C1   high     The drop was planned at one phase of the chip's bump     The drop is judged at the worst column phase,    ``make drop-phases`` for each
+              lattice. The feed points lie on a 50 um lattice, so 3.0's found on the final layout in 5 um steps and     layout (run record r48), the
+              185.5 um die has four columns and 12 points a rail at    written into each layout's feed file, which both sign-off drop of all four
+              3.0's phase, and the compact's 170.0 um die three columns its configurations include. The bump rows stay   configurations at that phase,
+              and 9 points at the worst one, with a strip of up to     on the M8 straps. The compact grid was redesigned and ``make derivative``, which
+              50 um fed from one side. Scaling 3.0's M8, V8 and M9     with a drop run on each candidate, and via cuts  fails a drop above 1% at
+              share by 12/9 gave 1.06% at 800 ps, over the block's 1%. came back where the marker budget allowed.       800 ps
+C2   medium   The derivative starts at about 58% of its core, against  The specification states the departure, for die  ``make compact-floorplan-check``
+              the requirements' 48%, and the floorplan check held the  cost, and that the 48% holds for the base and    on the compact floorplan
+              flow to 48%.                                             its releases. The compact's own settings give    against its own settings, and
+                                                                       58%, and its check reads them.                   ``make compact-floorplan-check-
+                                                                                                                        cross``, which must fail it
+                                                                                                                        against the base's
+C3   medium   The draft's power bound (52.7 / 59.3 mW, 2.1's figures)  The bound is 3.0's measured power, 52.1 and      ``power_mw`` goals in both
+              was looser than 3.0's measured 52.02 / 58.27 mW, so the  58.3 mW. 3.0's recovery targets stay with 3.0.   compact configurations, and
+              derivative could pass on power that 3.0 had already      A table compares logic power, cell area, hold    the comparison in the README
+              recovered.                                               buffers, skew and SLVT share of both layouts.
+C4   medium   Keeping the base's SRAM clock lead and meeting the port  The compact holds what the lead protects: routed ``make derivative`` (hold into
+              hold budgets could not both hold, as 3.0's runs showed:  hold at FF of at least +6 ps into every SRAM     every SRAM input at FF, both
+              raising the tables' taps made an SRAM the earliest sink  input. The taps are chosen on a tree trial of    periods) and ``make
+              and failed the budgets by up to 10 ps.                   the compact layout, with the port budgets of its liberty-budget`` on the
+                                                                       own views checked on the same build. The lead    compact's views (tree trial,
+                                                                       is reported.                                     run record r49)
+==== ======== ======================================================== ================================================ =============================

@@ -1268,3 +1268,136 @@ give, and stays open with its best figure.
   SLVT on those paths (20.5% of the cells, within the 25% of section 9). The
   flow's own repair kept 4 to 6% SLVT but added about 3,300 cells, and the
   repair tool's power recovery found no path with slack to spend.
+
+17 Compact derivative (release 4.0)
+===================================
+
+Release 4.0 is release 3.0 in a smaller outline, for a chip that carries its
+eight slices in less area. The RTL, testbench and model are those of 3.0, and
+so are the six macros, the ports on their edges in the pin order of release
+1.1, the ID version 0x30, the 16 scan chains, the 490 spares and the two
+grades. Only the layout differs. It is built by ``make LAYOUT=compact`` in
+``build/compact`` from the netlist of 3.0, with the settings of
+``flow/settings_compact.tcl`` on top of the base's, and signed off by
+``signoff/echo_slice_compact.toml`` (``echo_slice-compact``, 941 ps) and
+``signoff/echo_slice_compact_1250.toml`` (``echo_slice-compact-1250``, 800
+ps). Its views go to ``handoff/4.0``. Release 3.0's layout stays as it was,
+and rebuilt by the same scripts it gives the GDS of run r44 byte for byte
+(``make gds-check-3.0``). The plan and its review are in the document
+"echo_slice design review", section 8.
+
+17.1 Outline
+------------
+
+The die area is at most 85% of the frozen outline, 22,824 um2. The outline
+keeps the derivation of section 6: a core aspect of 1.3, a core height that is
+a whole number of 2.16 um (eight rows), and a margin of 2.16 um. The largest
+such outline within the bound has a core of 59 x 2.16 = 127.440 um by 1.3 x
+127.440 = 165.672 um (3,068 sites), and a die of 169.992 x 131.760 um (22,398
+um2). It is frozen in ``signoff/outline_compact.txt`` and never grows.
+
+The requirements start the base at 48% of its core. The derivative departs
+from that on purpose, since die cost is its reason: 3.0's netlist, with scan
+twins, taps and macros, takes 12,210 um2, which is 57.8% of the compact core,
+and 48% would need more core than the whole die bound. The 48% holds for the
+base and its releases. The derivative's floorplan check holds it to its own
+setting of 58% (``make compact-floorplan-check``), and fails it against the
+base's (``make compact-floorplan-check-cross``).
+
+17.2 Floorplan
+--------------
+
+The arrangement of section 6 is kept, because the data flow is unchanged.
+Every place is derived from the outline by the same scripts, and the table
+below gives the result.
+
+===================================== ======================= =======================
+Region                                3.0                     Compact
+===================================== ======================= =======================
+Die                                   185.544 x 144.720 um    169.992 x 131.760 um
+Core                                  181.224 x 140.400 um    165.672 x 127.440 um
+Replicas (x)                          2.16 and 166.664 um     2.16 and 151.112 um
+Table 0, table 1 (x)                  35.245, 71.965 um       26.798, 63.518 um
+List, counts (x)                      96.861, 133.581 um      85.612, 122.332 um
+North macros (y)                      100.560 to 142.560 um   87.600 to 129.600 um
+Logic between the replicas' halos     143.8 um                128.2 um
+West edge above replica 0's halo      54.4 um                 41.4 um
+Space east of the counts              41.4 um                 37.1 um
+Starting utilization                  47.5%                   57.1%
+===================================== ======================= =======================
+
+The channel shares of the compact (0.31 and 0.665 of the core width) keep
+both 20 um channels whole and leave 37.1 um east of the counts. With 34.7 um
+there, global routing filled the corner below the counts, where the register
+port's wires pass to its pins, to 112 to 116% in every trial (run record
+r50). Between table 1 and the list 1.4 um of row is left between the halos,
+which holds no spare group, so row pieces under 3 um are dropped there.
+
+Each pin keeps its edge, layer and the order of release 1.1 on its edge.
+The pins of the frozen table move with the features that they serve: on the
+west and east edges with the replica tops (they keep their heights), on the
+north edge with the edges of the four north macros (the stream pins keep
+their place over the ingest channel, the register port its distance east of
+the counts, and the chirp strobe stays in the gap between table 1 and the
+list, within 1.4 um of the die centre), and on the south edge between the
+replicas' halos, where the scan pins spread in proportion. A stretch that
+only moves does so by a whole number of 0.192 um, a common multiple of the
+pin layers' track pitches, rounded down, so that no pin leaves its track; a
+stretch that shrinks puts each pin on the nearest track of its layer. The
+floorplan stops if an edge's order or a layer's least spacing changes, and
+sign-off's frozen check compares ports and pin order with release 1.1.
+
+17.3 Power grid and bump phase
+------------------------------
+
+The chip's bumps lie on a 50 um lattice. The integration notes put the rows on
+the M8 straps, at y = 25 um and every 50 um above, in both outlines. Along x
+the slices of a row sit at the chip's own pitch, so each slice sees another
+phase of the bump columns. The drop is therefore judged at the worst phase:
+``make drop-phases`` runs the power and drop checks at 800 ps for each phase
+from 0 to 45 um in 5 um steps and writes the points of the worst into the
+layout's feed file (``signoff/echo_slice.feed.toml`` and
+``signoff/echo_slice_compact.feed.toml``), which both of its configurations
+include. On the compact die a phase of 20 um or more leaves three columns,
+and on 3.0's a phase of 40 um or more.
+
+The compact grid was designed again with a drop run on each candidate (run
+record r50). The table below gives what differs from 3.0's grid.
+
+============== ========================================= =========================================
+Layer          3.0                                       Compact
+============== ========================================= =========================================
+M6 straps      0.416 um wide, 2.88 um pitch              0.624 um wide, 2.88 um pitch
+M7 straps      0.544 um wide, under the M9 straps        0.640 um wide (the deck's largest)
+M8 straps      2 um wide, a pair every 12.5 um           2 um wide, a pair every 6.25 um, the same
+                                                         pairs on the bump rows
+V5 arrays      2 x 2 cuts at each M5 to M6 crossing      2 x 4 cuts
+============== ========================================= =========================================
+
+Wider M7 straps break the deck's width limit of 0.64 um, wider M6 straps
+(0.832 um) overflowed global routing, and every further via cut adds stock
+AUX.2 markers against the budget of 60,000. Full arrays at the M5 to M6
+crossings took the drop at the worst phase to 1.053% and the markers to
+82,000, and fewer cuts between M7 and M8 or M9, which would have made room for
+them, raised the drop to 1.228%.
+
+17.4 Clock tree and SRAM taps
+-----------------------------
+
+The compact taps every SRAM's clock two levels above the leaf of its nearest
+registers. Table 0 three levels up, as in 3.0, put its clock about 24 ps
+before any register at FF in this outline, and the timing views then missed
+the port hold budgets of the sample, stream, strobe and scan inputs by 9 to
+18 ps (run record r49). What the SRAM lead protects is held directly: routed
+hold at FF into every SRAM input is at least +6 ps (``make derivative``), and
+the lead is reported. The tree builder's skew bound is 45 ps, the figure that
+it reports as leaving room for legalization and routing. At 25 ps it added up
+to 200 balancing buffers in this outline, about 0.5 mW at 800 ps.
+
+17.5 Placement
+--------------
+
+The placement density is 0.68. At 3.0's 0.60, which sits near the compact's
+utilization, the cells spread over the whole core and the global routes grew
+to 400,000 um against 378,000 um in 3.0; at 0.68 they are 382,000 um, and
+0.76 overflowed.
