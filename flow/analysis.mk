@@ -44,6 +44,19 @@ analysis_3.0_800       = $(ANALYSIS_30_BUILD)/signoff/$(DESIGN_TOP)-1250
 analysis_3.0_design    = $(ANALYSIS_30_SRC)/design.json
 analysis_3.0_root      = $(ANALYSIS_30_SRC)
 
+# Release 4.0, the compact derivative, is this checkout's build, or another
+# clone's (ANALYSIS_40_BUILD, with its sources in ANALYSIS_40_SRC).
+ANALYSIS_40_BUILD ?= build
+ANALYSIS_40_SRC   ?= .
+
+analysis_4.0_flow      = $(ANALYSIS_40_BUILD)/compact/flow
+analysis_4.0_final     = $(analysis_4.0_flow)/12_finish.odb
+analysis_4.0_def       = $(analysis_4.0_flow)/$(DESIGN_TOP).final.def
+analysis_4.0_941       = $(ANALYSIS_40_BUILD)/signoff/$(DESIGN_TOP)-compact
+analysis_4.0_800       = $(ANALYSIS_40_BUILD)/signoff/$(DESIGN_TOP)-compact-1250
+analysis_4.0_design    = $(ANALYSIS_40_SRC)/design.json
+analysis_4.0_root      = $(ANALYSIS_40_SRC)
+
 analysis_2.1_flow      = $(R21_BUILD)/flow
 analysis_2.1_final     = $(R21_BUILD)/eco2/flow/13_eco2.odb
 analysis_2.1_def       = $(R21_BUILD)/eco2/flow/$(DESIGN_TOP).final.def
@@ -165,7 +178,15 @@ analysis-$(1):
 	@echo "analysis $(1): tables in $$(OUT)"
 endef
 
-$(foreach name,base 2.1 3.0,$(eval $(call analysis_layout,$(name))))
+$(foreach name,base 2.1 3.0 4.0,$(eval $(call analysis_layout,$(name))))
+
+# make analysis-4.0-compare: release 3.0 against release 4.0, both from this
+# checkout's build (or ANALYSIS_30_BUILD and ANALYSIS_40_BUILD), in
+# build/analysis/compare.rst.
+.PHONY: analysis-4.0-compare
+analysis-4.0-compare: analysis-3.0 analysis-4.0
+	python3 $(ANALYSIS_SCRIPTS)/summary.py --layout 3.0 $(ANALYSIS_DIR)/3.0 --layout 4.0 $(ANALYSIS_DIR)/4.0 \
+	  --out $(ANALYSIS_DIR)/compare.rst
 
 # ------------------------------------------------------------------------------
 # Release 1.1 markers
