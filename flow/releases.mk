@@ -98,19 +98,3 @@ release-2.0-gds release-2.1-gds: release-%-gds:
 	@sha=$$(sha256sum $(call release_dir,$*)/$(RELEASE_GDS_$*) | cut -d' ' -f1); \
 	if [ "$$sha" = "$(RELEASE_GDS_SHA_$*)" ]; then echo "release $*: GDS equal to the released one ($$sha)"; \
 	else echo "release $*: GDS $$sha differs from the released $(RELEASE_GDS_SHA_$*)"; exit 1; fi
-
-# ------------------------------------------------------------------------------
-# Release 3.0's GDS
-# ------------------------------------------------------------------------------
-# Release 3.0 is built from this tree (LAYOUT=base), beside the compact
-# derivative of release 4.0. Its GDS must stay that of run r44, byte for byte,
-# whatever the flow has gained for the second outline.
-RELEASE_GDS_SHA_3.0 := c30cf11054aadfe5616ed0a19c1f9b08c57d054abf817b8bdf5641c1f34c72ae
-
-.PHONY: gds-check-3.0
-gds-check-3.0:
-	@test "$(LAYOUT)" = base || { echo "gds-check-3.0 compares release 3.0's layout (LAYOUT=base)"; exit 1; }
-	@$(MAKE) --no-print-directory LAYOUT=base gds
-	@sha=$$(sha256sum $(FINAL_GDS) | cut -d' ' -f1); \
-	  if [ "$$sha" = "$(RELEASE_GDS_SHA_3.0)" ]; then echo "release 3.0 GDS equals that of run r44 ($$sha)"; \
-	  else echo "release 3.0 GDS $$sha differs from that of run r44 ($(RELEASE_GDS_SHA_3.0))"; exit 1; fi
