@@ -66,16 +66,16 @@ set pins_before   [net_pins]
 lassign $before setup_slow hold_slow setup_fast hold_fast slews caps fanouts
 set setup_worst [expr {min($setup_slow, $setup_fast)}]
 set hold_worst  [expr {min($hold_slow, $hold_fast)}]
-set needed [expr {$slews + $caps + $fanouts > 0 || $setup_worst < 0 || $hold_worst < $routed_hold_margin}]
+set needed [expr {$slews + $caps + $fanouts > 0 || $setup_worst < $routed_setup_margin || $hold_worst < $routed_hold_margin}]
 
 if {$needed} {
   remove_fillers
   global_route -start_incremental
   if {$slews + $caps + $fanouts > 0} { repair_design }
-  if {$setup_worst < 0}              { repair_timing -setup -setup_margin 0 }
+  if {$setup_worst < $routed_setup_margin} { repair_timing -setup -setup_margin $routed_setup_margin }
   if {$hold_worst < $routed_hold_margin} {
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $routed_hold_margin
+    repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_margin
     set_dont_use $hold_cells
   }
   detailed_placement

@@ -160,6 +160,9 @@ set route_iterations     64
 # block alone, so the routed block keeps 6 ps of hold slack.
 set routed_hold_margin   6
 
+# Setup slack that the routed repair keeps, hold repair included.
+set routed_setup_margin  0
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------

@@ -71,3 +71,13 @@ set sram_clock_levels    {}
 # balancing buffers in this outline, about 0.5 mW of clock power at 800 ps
 # (run record r50).
 set clock_max_skew         45
+
+# ------------------------------------------------------------------------------
+# ECO on extracted wires
+# ------------------------------------------------------------------------------
+# The routed repair saw +2.6 ps of setup at SS at 800 ps where sign-off saw
+# -3.9 ps, on the scatterer stream input whose port buffer hold repair had
+# made a delay cell (clean run r51). The routed repair keeps 7 ps, and hold
+# repair may not spend it. A margin of 10 ps resized 169 cells and drew
+# 0.15 mW more, over the power goal at both periods (run record r50).
+set routed_setup_margin  7
