@@ -558,3 +558,59 @@ Static drop and supply current         section 7                        section 
 
 The port timing of section 5 does not rest on them, because in run r22 no
 interface's worst path starts or ends at an SRAM.
+
+10 Compact derivative (release 4.0)
+===================================
+
+Release 4.0 is release 3.0 in a smaller outline (specification, section 17).
+Its function, ports, port order on each edge, timing modes, scan chains and
+ID version (0x30) are those of 3.0, so the chip takes it in place of 3.0 with
+a new abstract (``handoff/4.0/echo_slice.lef``) and new timing views
+(``handoff/4.0``). The port budgets read from those views hold at both
+periods (``make compact-liberty-budget``, ``make compact-liberty-budget-1250``).
+
+10.1 Outline and pins
+---------------------
+
+The outline is 169.992 x 131.760 um (22,398 um2), recorded in
+``signoff/outline_compact.txt``. Eight slices in a row at this width take
+1,359.9 um, against 1,484.4 um for 3.0. The table below gives the signal pins
+of the compact abstract by edge. Each edge holds the ports of 3.0 in the same
+order and on the same layers.
+
+====== ===== ====================================================================
+Edge   Pins  Ports and places
+====== ===== ====================================================================
+west   290   ``rx_*``, ``casc_in_*``, y = 88.2 to 106.7 um, as in 3.0
+east   257   ``casc_out_*``, y = 88.2 to 105.2 um, as in 3.0
+north  147   ``scat_*`` (x = 39.4 to 80.2 um), ``chirp_strobe`` (x = 83.6 um),
+             register port, ``cfg_clk`` and ``cfg_rst_n`` (x = 132.6 to 144.3 um)
+south  35    ``clk`` (x = 83.6 um), ``rst_n`` (x = 87.6 um), ``scan_en`` (x = 96.7 um),
+             ``scan_in`` and ``scan_out`` (x = 24.4 to 145.5 um)
+====== ===== ====================================================================
+
+The supply pins are the block's vertical M9 straps, 2.0 um wide at a pitch of
+6 um, running from y = 2.151 to 129.609 um. VSS straps start at x = 4.16 um
+and VDD straps at x = 7.16 um, as in 3.0, 28 for each rail.
+
+10.2 Bumps and drop
+-------------------
+
+The grid's M8 straps sit astride the chip's bump rows at y = 25 um and every
+50 um above, as in 3.0, and the chip must keep its bump rows there. The
+columns may fall at any phase along x, since the slices of a row sit at the
+chip's own pitch, so the drop is judged at the worst phase, found in 5 um
+steps. It is 45 um for both layouts, and the feed files of both hold it (run
+records r48 and r50). The table below gives the drop at that phase from the
+clean run r51.
+
+@@DROPTABLE@@
+
+10.3 Power
+----------
+
+The table below gives the compact's power on the sign-off workload, from the
+clean run r51. The SRAM part is the kit's Liberty and the stated macro power,
+so it stays an estimate.
+
+@@POWERTABLE@@

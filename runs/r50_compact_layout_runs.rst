@@ -45,7 +45,10 @@ G10   G7, M6 0.624 um, shares 0.31 and       380,455 um    58.045 mW 1.075%     
 G11   G10, 4 x 4 at M5 to M6                 379,386 um    58.013 mW 1.068%     1.222%
 G12   G7, M6 0.624 um, shares 0.31 and 0.665 380,484 um    57.967 mW 1.003%     1.148%
 T1    G12, table 0 three levels up           1 edge over
-final G12, no row pieces under 3 um          382,043 um    58.210 mW 0.996%     1.150%
+R51   G12, no row pieces under 3 um          382,043 um    58.210 mW 0.996%     1.150%     51,767
+M10   R51, routed setup margin 10 ps         382,043 um    58.362 mW
+M8    R51, routed setup margin 8 ps          382,043 um    58.210 mW
+M7    R51, routed setup margin 7 ps          382,043 um    58.210 mW
 ===== ====================================== ============= ========= ========== ========== ========
 
 G4 also broke the deck's width limit of M7 (0.64 um, 47 judged markers), so
@@ -81,6 +84,16 @@ adds, and with that bound the tree had 847 buffers again (P3). The shares of
 G10 to G12 drew about 0.3 mW less than G7, most of it in the logic outside
 repair and clock cells, and their SLVT share fell from 18% to 12%. Power moves by 0.2 to 0.5 mW between trials that differ
 in little, so every figure is that of its own build.
+
+**Setup at 800 ps.** The layout of R51 (clean run r51) missed setup at SS
+at 800 ps by 3.9 ps in sign-off, on ``scat_data[17]`` to its input register,
+where the routed repair had seen +2.6 ps: hold repair had made the port's
+buffer a delay cell, which drives 9.3 fF of wire. The routed repair now keeps
+a setup margin, and hold repair may not spend it. A margin of 10 ps resized
+169 cells and added 825, and drew 58.362 mW at 800 ps, over the goal of 58.3
+mW. Margins of 7 and 8 ps took 31 resizes, as without a margin, and gave
++4.1 and +3.7 ps in sign-off at 800 ps with 51.98 and 58.21 mW; the compact
+keeps 7 ps.
 
 **Spares.** The final shares left 1.4 um of row between the halos of table 1
 and the list. A repair buffer placed there lay 35.2 um from its nearest spare
