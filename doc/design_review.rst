@@ -396,3 +396,11 @@ C4   medium   Keeping the base's SRAM clock lead and meeting the port  The compa
                                                                        own views checked on the same build. The lead    compact's views (tree trial,
                                                                        is reported.                                     run record r49)
 ==== ======== ======================================================== ================================================ =============================
+
+The covers are in place. In the clean run r52 the compact's drop at its worst
+phase is 1.077% and 1.150% at 800 ps, over the 1% (C1, pending with its
+limits in the specification, section 17.6), and 3.0's is 1.154% and 1.202%
+(run r51). The compact floorplan passes its own check and fails the base's
+(C2), its power is 51.98 and 58.21 mW (C3), and hold into the SRAM inputs is
++15.3 ps at FF with the port budgets met at both periods (C4).
+

@@ -604,7 +604,22 @@ steps. It is 45 um for both layouts, and the feed files of both hold it (run
 records r48 and r50). The table below gives the drop at that phase from the
 clean run r51.
 
-@@DROPTABLE@@
+=============================== ================= ================= ================= =================
+Layout and rail                  941 ps            800 ps            Left for the chip Left for the chip
+                                                                     at 941 ps         at 800 ps
+=============================== ================= ================= ================= =================
+4.0, VDD                        0.951%            1.077%            1.049%            0.923%
+4.0, VSS                        1.018%            1.150%            0.982%            0.850%
+3.0, VDD (run r51)              1.051%            1.154%            0.949%            0.846%
+3.0, VSS (run r51)              1.094%            1.202%            0.906%            0.798%
+=============================== ================= ================= ================= =================
+
+The worst points of 4.0 are the input buffers of the west edge, 45 um from
+the nearest column, and those of 3.0 the delay-line replica at the west edge.
+Both layouts are over the 1% that the block's grid is designed for at this
+phase, and within the specification's 2%, so the chip's grid has less than
+its planned 1% at that phase. Every drop figure of earlier releases in these
+notes is that of the phase of 25 um.
 
 10.3 Power
 ----------
@@ -613,4 +628,16 @@ The table below gives the compact's power on the sign-off workload, from the
 clean run r51. The SRAM part is the kit's Liberty and the stated macro power,
 so it stays an estimate.
 
-@@POWERTABLE@@
+=================================== ============================ ============================
+Figure                              941 ps                       800 ps
+=================================== ============================ ============================
+Power of the block                  51.98 mW                     58.21 mW
+Macros (estimate)                   33.99 mW                     37.02 mW
+Logic (power less the macros)       17.99 mW                     21.19 mW
+Clock power                         2.99 mW                      3.52 mW
+Leakage                             0.88 mW                      0.88 mW
+Supply current, each rail           74 mA                        83 mA
+=================================== ============================ ============================
+
+The block draws no more than release 3.0 (52.02 and 58.27 mW in run r44),
+which is the figure that the chip's power budget already holds.

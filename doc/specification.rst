@@ -1401,3 +1401,36 @@ The placement density is 0.68. At 3.0's 0.60, which sits near the compact's
 utilization, the cells spread over the whole core and the global routes grew
 to 400,000 um against 378,000 um in 3.0; at 0.68 they are 382,000 um, and
 0.76 overflowed.
+
+17.6 Targets and results
+------------------------
+
+The table below gives each target of release 4.0 with 3.0's figure (run r44,
+and run r51 for the drop at the worst phase) and the figure of the clean run
+r52, at 941 ps and 800 ps where the two differ. Eight of the nine are met.
+
+=================================== ================ ================ ================= ====
+Figure                              3.0              Target           4.0 (r52)         Met
+=================================== ================ ================ ================= ====
+Die area                            26,852 um2       22,824 um2       22,398 um2        yes
+Setup and hold, SS and FF           met              met              met               yes
+Routed hold at FF, SRAM inputs      +10.2 ps         +6 ps            +10.4, +15.3 ps   yes
+Global-route overflow, violations   0, 0             0, 0             0, 0              yes
+Drop at 800 ps, worst phase         1.154, 1.202%    1.0%             1.077, 1.150%     no
+Sign-off power                      52.02, 58.27 mW  52.1, 58.3 mW    51.98, 58.21 mW   yes
+Stock AUX.2 markers, default draw   44,688           60,000           51,767            yes
+Port budgets of the own views       met              met              met               yes
+Spares                              27.2 um          30 um            27.2 um           yes
+=================================== ================ ================ ================= ====
+
+The targets of the mission hold at both grades: setup +145.1 ps at 941 ps and
++4.1 ps at 800 ps at SS, hold +10.4 ps at FF, SLVT 12.0% of the cells, signal
+routing on M2 to M7, the latency and sort goals, no judged DRC marker and
+LVS. The drop at the worst phase is limited by the deck's M7 width of
+0.64 um, by global routing with M6 straps wider than 0.624 um, and by the
+marker budget, which full arrays at the M5 to M6 crossings exceed (section
+17.3). Its worst point is at the input buffers of the west edge, 45 um from
+the nearest column.
+
+The SRAM clock lead of the compact is 8.9 ps at SS and 2.4 ps at FF, at table
+1, and hold into every SRAM input at FF is +15.3 ps (``make derivative``).

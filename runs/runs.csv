@@ -51,3 +51,8 @@ r44,signoff,0.0082,0.0,0.0102,0,0,7383,"make signoff RECORD=1 of release 3.0 fro
 r46,signoff,,,,,0,,"four draws of the DRC deck (seeds 1 to 4) on the GDS of r44 in the working tree: 0 judged markers in each; 52,587 to 54,672 stock markers, 44,364 to 45,833 of them AUX.2, against 130,678 in the base's default draw"
 r45,signoff,0.0082,0.0,0.0102,0,0,7383,"make signoff RELEASE=1 of release 3.0 from a clean clone of bef858e (record of r44): SIGNOFF FAIL under the release bars at 941 ps (31 passed, failed: goals) and 800 ps (28 passed, failed: goals), record 19 of 19 in each; GDS c30cf110... equal to r44's; scripts as in r44"
 r47,signoff,,,,,,,"make release-2.1 in the working tree at bef858e, beside r45: SIGNOFF PASS at 941 ps (30 passed) and 800 ps (27 passed), lock checked for the clone, ECO GDS equal to r30's (5e348cff...)"
+r48,signoff,,,,,,,"make drop-phases on 3.0 (GDS of r44) and the first compact layout: power and drop at 800 ps at bump column phases 0 to 45 um; 3.0 worst at 45 um, 1.154% / 1.202%; first compact worst at 20 um, 1.410% / 1.477%"
+r49,route,,,0.0081,0,0,,"compact tree trial: table 0 three levels up failed the port hold budgets of its views by 8.6 to 18.1 ps; every SRAM two levels up passed at both periods"
+r50,route,,,,0,0,,"compact grid, placement, tree and routed-margin trials (16 builds): drop at the worst phase from 1.477% to 1.150%, power at 800 ps from 58.85 to 58.21 mW, spare reach 27.2 um; wider M6, M5 and density 0.76 overflowed; routed setup margin 7 ps"
+r51,signoff,-0.0039,-0.0039,0.0104,0,0,7431,"make signoff RECORD=1 from a clean clone of b8dda89: 3.0 SIGNOFF OPEN (goals) at both periods, GDS equal to r44's; compact SIGNOFF PASS at 941 ps, FAIL at 800 ps (setup -3.9 ps on scat_data[17]); make derivative failed on the drop only"
+r52,signoff,0.0041,0.0,0.0104,0,0,7431,"make signoff-compact RECORD=1 from a clean clone of 95b88f8: SIGNOFF PASS at 941 ps (30 passed) and 800 ps (30 passed); 46,885 cells; power 51.98 / 58.21 mW; scan, reset, targets, spares and version cells passed; make derivative failed on the drop (1.077% / 1.150%) alone; GDS 47415702..."

@@ -1,7 +1,5 @@
 # echo_slice
 
-## Release 3.0
-
 `echo_slice` is the echo synthesizer slice of a radar target simulator: one
 flat ASAP7 block with six SRAM macros, specified at 1.0625 GHz (941 ps) and
 released at a 1.25 GHz grade (800 ps) as well. It delays the radar's captured
@@ -11,6 +9,181 @@ channels, and adds the result to the channel sums of the upstream slice. A new
 scene arrives on a record stream once per chirp, is sorted by range, and its
 strongest records take the lanes at the next chirp strobe. The chip chains
 eight slices.
+
+## Release 4.0, the compact derivative
+
+![routed layout of release 4.0](doc/layout_compact.png)
+
+The picture is the compact layout of release 4.0, the palette copy that `make
+LAYOUT=compact picture-routed` writes, committed at commit 95b88f8 and drawn
+again, byte for byte, in the clean run r52.
+
+Release 4.0 is release 3.0 in an outline of 169.992 x 131.760 um (22,398
+um2, 83% of 3.0's), for a chip that carries its eight slices in less area. The
+RTL, testbench, model, macros, ports, pin order on each edge, scan chains,
+spares and ID version (0x30) are 3.0's; only the layout differs. It starts at
+57% of its core, not the requirements' 48%, on purpose for die cost
+(specification, section 17.1). It is built by `make LAYOUT=compact` from the
+same netlist and the same scripts, with `flow/settings_compact.tcl` on top
+of the base settings, and its views are in `handoff/4.0`.
+
+**Status.** The clean run r52 (`make signoff-compact RECORD=1` from a clean
+clone of commit 95b88f8, beside the locked limits) gave **SIGNOFF PASS** in
+both compact configurations (30 checks passed at 941 ps and 30 at 800 ps).
+The scan shift, four-state reset, targets, spare and version-cell steps
+passed on the compact layout. `make derivative` failed on the drop at 800 ps
+alone (1.077% and 1.150% at the worst bump phase, against 1.0%), which stands
+in `signoff/pending` as the project's own row. The release run r53 (`make
+signoff-compact RELEASE=1` from a clean clone of commit 8f9eae6, which holds
+r52's record) @@R53@@ Release 3.0 was rebuilt in the clean run r51 from the
+same scripts: its GDS equals run r44's byte for byte, and its sign-off is
+OPEN on its three pending goals, as before. The figures below come from run
+r52 for 4.0 and runs r44 and r51 for 3.0.
+
+### What changed and why
+
+| Change | Reason and gain |
+|---|---|
+| Outline 169.992 x 131.760 um in `signoff/outline_compact.txt` | The largest with core aspect 1.3, a core height of whole 2.16 um steps and a 2.16 um margin within 85% of the frozen outline (specification, section 17.1). |
+| Pins of 1.1 mapped to the outline by the macro edges they serve, on track and in order | Same ports on the same edges in 1.1's order; sign-off's frozen check compares ports and pin order with 1.1. |
+| M8 pairs every 6.25 um, M6 0.624 um, M7 0.64 um, 2 x 4 cuts at M5 to M6 | Drop at the worst bump phase from 1.48% to 1.15% at 800 ps within 60,000 stock AUX.2 markers (runs r48 and r50). |
+| Channel shares 0.31 and 0.665, no row pieces under 3 um | Relieve the corner below the counts for global routing; keep every cell within 30 um of a spare group (reach 35.2 to 27.2 um). |
+| Placement density 0.68, tree skew bound 45 ps | Global routes from 400,000 to 382,000 um, and about 200 balancing clock buffers fewer; with the shares, 0.64 mW less at 800 ps than the first compact layout (run r50). |
+| Every SRAM tapped two levels up | Table 0 three levels up was the earliest clock sink and broke the port hold budgets of the views by 9 to 18 ps (run r49). |
+| Routed repair keeps 7 ps of setup in the compact layout | Sign-off found -3.9 ps at 800 ps on a stream input that the repair saw at +2.6 ps (run r51). |
+
+### Targets and results
+
+| Figure | 3.0 (r44) | 4.0 target | 4.0 (r52) | Met |
+|---|---|---|---|---|
+| Die area (sign-off goal) | 26,852 um2 | at most 22,824 um2, core aspect 1.3 | 22,398 um2, 1.300 | yes |
+| Setup and hold at SS and FF, both grades | met | met | met (setup +4.1 ps at SS at 800 ps) | yes |
+| Routed hold at FF, whole block and SRAM inputs | +10.2 ps | at least +6 ps | +10.4 ps, +15.3 ps into the SRAMs | yes |
+| Global-route overflow, routing violations | 0, 0 | 0, 0 | 0, 0 | yes |
+| Drop at 800 ps, worst bump phase (45 um), VDD and VSS | 1.154%, 1.202% (r51) | at most 1.0% | 1.077%, 1.150% | no |
+| Sign-off power at 941 and 800 ps (sign-off goal) | 52.02, 58.27 mW | at most 52.1, 58.3 mW | 51.98, 58.21 mW | yes |
+| Stock AUX.2 markers, default draw | 44,688 | at most 60,000 | 51,767 | yes |
+| Port budgets from the layout's own views | met | met at both periods | met at both periods | yes |
+| Spares | 490, reach 27.2 um | 490, within 30 um | 490, reach 27.2 um | yes |
+
+The mission's targets hold at both grades: signal routing on M2 to M7, SLVT
+11.97% (at most 25%), the drop within 2%, the latency and sort goals, no
+judged DRC marker in five draws (run r54) and LVS.
+
+### Release 3.0 against release 4.0
+
+3.0's figures come from runs r44 and r51 (same GDS), 4.0's from run r52.
+Powers are at 941 ps and 800 ps.
+
+| Figure | 3.0 | 4.0 |
+|---|---|---|
+| Die and core area | 26,852, 25,444 um2 | 22,398, 21,113 um2 |
+| Utilization at start (after the scan swap) and final | 47.5%, 50.1% | 57.1%, 60.5% |
+| Signal wire, M2 / M3 / M4 / M5 / M6 / M7 | 56,486 / 71,732 / 77,755 / 25,987 / 48,400 / 9,210 um | 49,458 / 81,103 / 75,188 / 34,471 / 41,697 / 10,894 um |
+| Signal wire, total | 289,571 um | 292,811 um |
+| Sign-off power | 52.02, 58.27 mW | 51.98, 58.21 mW |
+| Logic power (sign-off power less the SRAMs) | 18.04, 21.25 mW | 17.99, 21.19 mW |
+| Clock power | 2.95, 3.47 mW | 2.99, 3.52 mW |
+| Leakage | 0.91 mW | 0.88 mW |
+| Placed standard cells, area without taps | 45,801, 7,382.9 um2 | 46,885, 7,431.4 um2 |
+| Hold buffers: scan, SRAM inputs, ports, functional | 449, 190, 723, 1,760 (3,122) | 408, 117, 596, 2,332 (3,453) |
+| Register clock skew at SS | 26.2 ps | 23.6 ps |
+| Least SRAM clock lead, SS and FF (table 1) | 10.4, 6.2 ps | 8.9, 2.4 ps |
+| SLVT share | 20.5% | 12.0% |
+| Setup WNS at 941 ps, SS and FF | +149.2, +270.0 ps | +145.1, +272.6 ps |
+| Setup WNS at 800 ps, SS and FF | +8.2, +129.0 ps | +4.1, +131.6 ps |
+| Hold WNS, SS and FF | +28.6, +10.2 ps | +30.8, +10.4 ps |
+| Drop at the worst phase (45 um), 941 ps, VDD and VSS | 1.051%, 1.094% (r51) | 0.951%, 1.018% |
+| Drop at the worst phase (45 um), 800 ps, VDD and VSS | 1.154%, 1.202% (r51) | 1.077%, 1.150% |
+| Global route, first pass and final overflow | 2,490 tracks over, then 0 | 8,758 tracks over, then 0 (tightest 114% at (85.5, 125.4) um) |
+
+**Logic power by group**, mW at 941 ps and 800 ps (run r43 for 3.0,
+`make analysis-4.0` on the build of run r52 for 4.0).
+
+| Group | 3.0 | 4.0 |
+|---|---|---|
+| Clock network (tree and gated wires) | 2.800, 3.301 | 2.814, 3.316 |
+| Clock pins of registers | 3.325, 3.925 | 3.325, 3.925 |
+| Clock gates | 0.142, 0.168 | 0.164, 0.193 |
+| Registers apart from clock pins | 3.174, 3.734 | 3.051, 3.592 |
+| Combinational logic | 6.824, 8.030 | 6.250, 7.360 |
+| Repair and port buffers | 1.174, 1.409 | 1.860, 2.199 |
+| Hold buffers | 0.370, 0.438 | 0.324, 0.382 |
+| Spare cells | 0.093, 0.110 | 0.093, 0.110 |
+| Leakage, LVT and SLVT | 0.136, 0.135 | 0.110, 0.110 |
+| **Logic power** | **18.039, 21.249** | **17.991, 21.187** |
+
+**Cells and area by class** (the same runs).
+
+| Class | 3.0 cells | 4.0 cells | 3.0 um2 | 4.0 um2 |
+|---|---|---|---|---|
+| Logic | 29,143 | 29,094 | 3,041.6 | 3,031.0 |
+| Registers | 10,040 | 10,040 | 3,660.3 | 3,660.3 |
+| Clock gates | 140 | 140 | 40.2 | 41.1 |
+| Clock tree | 889 | 836 | 147.4 | 140.2 |
+| Setup buffers | 1,272 | 2,120 | 139.7 | 180.8 |
+| Slew buffers | 16 | 40 | 1.4 | 5.2 |
+| Port buffers | 689 | 672 | 55.4 | 56.4 |
+| Hold buffers | 3,122 | 3,453 | 237.2 | 256.6 |
+| Spares | 490 | 490 | 59.7 | 59.7 |
+| **Standard cells without taps** | **45,801** | **46,885** | **7,382.9** | **7,431.4** |
+
+**Stock DRC markers of the default draw, by rule** (runs r44 and r52; the
+draws' windows differ, 57 of 285 on 3.0's die and 48 of 238 on the
+compact's).
+
+| Rule | 3.0 | 4.0 |
+|---|---|---|
+| V4.M5.AUX.2 | 18,102 | 14,903 |
+| V5.M6.AUX.2 | 9,625 | 12,861 |
+| V6.M7.AUX.2 | 5,062 | 5,031 |
+| V7.M8.AUX.2 | 11,899 | 18,972 |
+| Other rules | 8,561 | 6,875 |
+| Sum | 53,249 | 58,642 |
+
+### Closed
+
+- Both compact configurations sign off (SIGNOFF PASS, run r52), with the
+  ports and pin order of 1.1, 490 spares within 27.2 um, the version cells,
+  16 scan chains and the four-state reset.
+- Findings C1 to C4 of the review of the 4.0 plan have their covers in place
+  (design review, section 8): the drop at the worst phase in every
+  configuration (C1), the compact's own floorplan check, failing against the
+  base's settings (C2), the power goals at 3.0's figures (C3), and hold into
+  every SRAM input with the port budgets of the compact's views (C4).
+- The compact's power is under 3.0's at both periods (51.98 and 58.21 mW).
+- Release 3.0 rebuilds to the GDS of run r44 byte for byte with the flow that
+  builds both outlines (run r51, `make gds-check-3.0`).
+
+### Open
+
+- The drop at 800 ps at the worst bump phase is over the grid's 1% aim in
+  both layouts: 1.150% in 4.0 and 1.202% in 3.0, within the limit of 2%. In
+  4.0 it is limited by the deck's M7 width, by global routing with wider M6
+  and by the marker budget (run r50). Both stand in `signoff/pending` as the
+  project's own rows. Release 2.1's and 3.0's earlier figures (0.775% and
+  0.871%) are those of one phase, 25 um.
+- Release 3.0 stays OPEN on its three goals, and `make recovery` fails 13 of
+  its 16 lines, the drop at the worst phase among them.
+- The compact's SRAM lead at FF is 2.4 ps (table 1); hold into every SRAM
+  input is +15.3 ps at FF. The tree trial of table 0 three levels up could
+  not be repeated on the final settings (global route overflowed, run r50).
+- Setup at 800 ps keeps +4.1 ps at SS in the compact.
+- The SRAM macros have typical views and a stated power only, so their power
+  and every figure that rests on it stay estimates.
+- The DRC deck draws a sample of windows; five draws ran on the compact GDS.
+- The open items of release 3.0 listed below apply to 4.0 as well.
+
+### Rebuilding
+
+    make signoff              # releases 3.0 and 4.0 and their complete sign-offs; RECORD=1, RELEASE=1
+    make signoff-compact      # release 4.0 alone (make signoff-base: 3.0 alone)
+    make LAYOUT=compact drop-phases   # the drop at each bump column phase (WRITE_FEED=1 writes the feed file)
+    make LAYOUT=compact derivative    # the 4.0 targets on the final layout (after make signoff-compact)
+    make analysis-4.0-compare         # power, cells and gating of 3.0 and 4.0 (after make signoff)
+
+
+## Release 3.0
 
 ![routed layout of release 3.0](doc/layout.png)
 
@@ -72,7 +245,7 @@ base's from its trial layout (run r36).
 | Least SRAM clock lead, SS and FF | 18.0, 6.5 ps | not less | 10.4, 6.2 ps | no |
 | SLVT share | 10.0% | 8.6% | 20.5% | no |
 | Stock AUX.2 markers, default draw | 122,690 | 60,000 | 44,688 | yes |
-| Static drop at 800 ps, VDD and VSS | 0.744%, 0.763% | 1.0% | 0.871%, 0.832% | yes |
+| Static drop at 800 ps, VDD and VSS, bump phase 25 um | 0.744%, 0.763% | 1.0% | 0.871%, 0.832% (1.154%, 1.202% at the worst phase, 45 um, run r51) | yes at 25 um |
 
 The mission's targets hold at both grades: setup and hold at SS and FF, the
 port budgets, the drop within 2%, SLVT within 25%, signal routing on M2 to M7,
@@ -131,7 +304,7 @@ of their Liberty power and their stated power.
 | Setup WNS at 800 ps, SS and FF | +13.7, +131.4 ps | +8.2, +129.0 ps |
 | Hold WNS, SS and FF | +28.5, +8.9 ps | +28.6, +10.2 ps |
 | Drop at 941 ps, VDD and VSS | 0.671%, 0.693% | 0.765%, 0.735% |
-| Drop at 800 ps, VDD and VSS | 0.760%, 0.775% | 0.871%, 0.832% |
+| Drop at 800 ps, VDD and VSS, at the bump phase of 25 um | 0.760%, 0.775% | 0.871%, 0.832% |
 
 **Stock DRC markers of the default draw, by rule** (runs r30 and r44; the
 two draws' windows are close but not equal).
@@ -201,7 +374,7 @@ two draws' windows are close but not equal).
 
 From a clean checkout, with `build/` empty or a link to an empty folder:
 
-    make signoff              # release 3.0 and its complete sign-off (pending list applies); RECORD=1, RELEASE=1
+    make signoff-base         # release 3.0 and its complete sign-off (pending list applies); RECORD=1, RELEASE=1
     make recovery             # the 3.0 targets on the final layout (after make signoff)
     make analysis-3.0         # power, cells and gating of 3.0 (after make signoff)
     make release-2.1          # release 2.1 rebuilt from commit 96f0155 by its own make, lock and GDS checked
@@ -598,9 +771,13 @@ placed layout (and its planted bad case), the bench at 800 ps with `cfg_clk`
 at 9.2 ns, the K cases on the RTL of release 2.1 (`make cases-on-2.1`) and
 the K2 sweep under the rule of 2.1 on the base, which must fail, and the
 planted bad cases of the clock-gate proofs and of the bench's gate checks.
-The port budgets are read from the views of 3.0. It ends with a count of
-passed and failed steps (25 steps; CI passed in a clean clone on commit
-2e8d6ef in 18 minutes and on commit fc37d65 in 15 minutes).
+The port budgets are read from the views of 3.0. For the compact derivative
+it runs the flow through detailed placement from the same netlist, the
+floorplan check against the compact's own settings and, as a planted bad
+case, against the base's, the early sign-off of the compact placed DEF and
+the port budgets of the views of 4.0 at both periods. It ends with a count of
+passed and failed steps (31 steps; CI passed in a clean clone on commit
+b8dda89 in about 17 minutes, beside other runs).
 `make help` lists the main targets.
 
 Tools needed on the path: the sign-off command `signoff`, which is the
@@ -619,10 +796,10 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `tb/` | self-checking testbench, two-slice chain bench, behavioural macro models for own simulations |
 | `constraints/` | SDC for the modes `func` and `shift`, with the period of `clk` from `CLK_PERIOD_PS` |
 | `flow/` | layout flow, one Tcl script per stage, driven by `flow/flow.mk`, the pin table of 1.1, `flow/releases.mk`, which rebuilds earlier releases, and `flow/analysis.mk`, the power and area analysis |
-| `handoff/` | committed hand-off views (LEF and Liberty at SS, TT and FF) of 1.0, 1.1, 2.0, 2.1 and 3.0 |
+| `handoff/` | committed hand-off views (LEF and Liberty at SS, TT and FF) of 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 |
 | `eco/` | ECO 2 (release 2.1), kept as a record: the RTL patch, the model and testbench patch, and the two planted faults of 2.1, which commit 96f0155 applies and the base holds in its own files |
 | `scripts/` | sine-table generator, floorplan, spare-cell, version-cell and targets checks, scan shift and reset simulations, port budgets, pin table, hold-buffer count, speed-grade design file, and `scripts/analysis/`, the power and area analysis and the checks of the 3.0 targets |
-| `signoff/` | sign-off configurations of this tree at 941 ps (`echo_slice.toml`) and 800 ps (`echo_slice_1250.toml`), their common part and layout files, locked limits, the pending list, report excerpt, frozen outline; those of 2.1 are in commit 96f0155 |
+| `signoff/` | sign-off configurations of release 3.0 at 941 ps (`echo_slice.toml`) and 800 ps (`echo_slice_1250.toml`) and of the compact derivative (`echo_slice_compact.toml`, `echo_slice_compact_1250.toml`), their common, layout and feed-point files, locked limits, the pending list, report excerpt, both frozen outlines; those of 2.1 are in commit 96f0155 |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
 | `runs/` | run table, the recorded sign-off figures, and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
