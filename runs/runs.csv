@@ -56,3 +56,5 @@ r49,route,,,0.0081,0,0,,"compact tree trial: table 0 three levels up failed the 
 r50,route,,,,0,0,,"compact grid, placement, tree and routed-margin trials (16 builds): drop at the worst phase from 1.477% to 1.150%, power at 800 ps from 58.85 to 58.21 mW, spare reach 27.2 um; wider M6, M5 and density 0.76 overflowed; routed setup margin 7 ps"
 r51,signoff,-0.0039,-0.0039,0.0104,0,0,7431,"make signoff RECORD=1 from a clean clone of b8dda89: 3.0 SIGNOFF OPEN (goals) at both periods, GDS equal to r44's; compact SIGNOFF PASS at 941 ps, FAIL at 800 ps (setup -3.9 ps on scat_data[17]); make derivative failed on the drop only"
 r52,signoff,0.0041,0.0,0.0104,0,0,7431,"make signoff-compact RECORD=1 from a clean clone of 95b88f8: SIGNOFF PASS at 941 ps (30 passed) and 800 ps (30 passed); 46,885 cells; power 51.98 / 58.21 mW; scan, reset, targets, spares and version cells passed; make derivative failed on the drop (1.077% / 1.150%) alone; GDS 47415702..."
+r53,signoff,0.0041,0.0,0.0104,0,0,7431,"make signoff-compact RELEASE=1 from a clean clone of 8f9eae6 (record of r52): SIGNOFF PASS under the release bars at 941 ps and 800 ps (31 passed each, record 18 of 18); GDS equal to r52's (47415702...); make derivative failed on the drop alone"
+r54,signoff,,,,,0,,"four draws of the DRC deck (seeds 1 to 4) on the GDS of r52 in the working tree: 0 judged markers in each; 60,707 to 61,055 stock markers, 53,183 to 54,188 of them AUX.2"

@@ -35,7 +35,9 @@ passed on the compact layout. `make derivative` failed on the drop at 800 ps
 alone (1.077% and 1.150% at the worst bump phase, against 1.0%), which stands
 in `signoff/pending` as the project's own row. The release run r53 (`make
 signoff-compact RELEASE=1` from a clean clone of commit 8f9eae6, which holds
-r52's record) @@R53@@ Release 3.0 was rebuilt in the clean run r51 from the
+r52's record) gave **SIGNOFF PASS** under the release bars in both
+configurations (31 checks passed in each, the record among them), with the
+GDS of run r52 byte for byte (47415702...). Release 3.0 was rebuilt in the clean run r51 from the
 same scripts: its GDS equals run r44's byte for byte, and its sign-off is
 OPEN on its three pending goals, as before. The figures below come from run
 r52 for 4.0 and runs r44 and r51 for 3.0.
