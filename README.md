@@ -779,7 +779,8 @@ floorplan check against the compact's own settings and, as a planted bad
 case, against the base's, the early sign-off of the compact placed DEF and
 the port budgets of the views of 4.0 at both periods. It ends with a count of
 passed and failed steps (31 steps; CI passed in a clean clone on commit
-b8dda89 in about 17 minutes, beside other runs).
+b8dda89 in about 17 minutes beside other runs, and on commit bb3763c in
+19 minutes).
 `make help` lists the main targets.
 
 Tools needed on the path: the sign-off command `signoff`, which is the
