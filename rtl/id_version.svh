@@ -7,5 +7,5 @@
 // ============================================================================
 
 `ifndef ECHO_ID_VERSION
-`define ECHO_ID_VERSION 8'h30
+`define ECHO_ID_VERSION 8'h31
 `endif

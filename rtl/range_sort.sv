@@ -48,6 +48,9 @@ module range_sort
   logic [8:0] record_total;
   logic       awaiting_set;
 
+  logic       sort_done;
+  logic       sorter_idle;
+
   logic       record_pass;
   logic       record_left;
   logic       record_step;
@@ -66,6 +69,14 @@ module range_sort
   assign pass_end    = record_pass && phase && !record_left;
   assign prefix_end  = (state == PREFIX) && phase && (index == 9'd255);
   assign select_end  = (state == SELECT) && (index == record_total - 9'd1);
+
+  // The sort of a table ends in the first cycle in which its set waits
+  // (set_loaded), or at once where that has passed. From that cycle on the
+  // sorter counts as idle: it is not busy, and a table that ends then is
+  // timed. FINISH still turns into IDLE at the next edge, where a waiting
+  // table is taken as from IDLE.
+  assign sort_done   = (state == FINISH) && (!awaiting_set || set_loaded);
+  assign sorter_idle = (state == IDLE) || sort_done;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -101,7 +112,7 @@ module range_sort
           end
         end
         FINISH: begin
-          if (!awaiting_set || set_loaded) begin
+          if (sort_done) begin
             state <= IDLE;
           end
         end
@@ -133,7 +144,7 @@ module range_sort
     end
   end
 
-  assign sort_busy = state != IDLE;
+  assign sort_busy = !sorter_idle;
 
   // ==========================================================================
   // Handshakes with the tables and the queue
@@ -337,10 +348,15 @@ module range_sort
 
   // A table is timed only when it ends with the sorter idle and no other table
   // waiting, so that the next set loaded from the queue is its own. Such a
-  // sort takes at most 1,804 cycles, which eleven bits hold.
+  // sort takes at most 1,804 cycles, which eleven bits hold. A table that ends
+  // in the cycle in which the previous timed table's set starts waiting starts
+  // the timer in the same cycle in which that table's time is stored.
   logic        timing;
+  logic        timer_start;
   logic [10:0] timer;
   logic [10:0] sort_time;
+
+  assign timer_start = table_end && sorter_idle && !table_ready;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -348,14 +364,16 @@ module range_sort
       timer     <= 11'd0;
       sort_time <= 11'd0;
     end else begin
-      if (table_end && state == IDLE && !table_ready) begin
+      if (timing && set_loaded) begin
+        sort_time <= timer;
+      end
+      if (timer_start) begin
         timing <= 1'b1;
         timer  <= 11'd1;
       end else if (timing) begin
         timer <= timer + 11'd1;
         if (set_loaded) begin
-          timing    <= 1'b0;
-          sort_time <= timer;
+          timing <= 1'b0;
         end
       end
     end
