@@ -17,8 +17,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM views are typical only, so their arcs get twice the cell derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
+# -cell_delay reaches the delay arcs alone. The setup and hold checks at the
+# macro inputs need -cell_check, and both grow by 10%, late for setup and
+# early for hold.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ------------------------------------------------------------------------------
 # Bound of a crossing

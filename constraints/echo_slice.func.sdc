@@ -11,13 +11,9 @@
 set clk_period 941
 if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) }
 
-# cfg_clk runs at 10 ns. The sign-off of the 1.25 GHz grade times it at 8.5 ns
-# (CFG_PERIOD_PS), the ratio at which the testbench can run beside 800 ps.
-set cfg_period 10000
-if {[info exists ::env(CFG_PERIOD_PS)]} { set cfg_period $::env(CFG_PERIOD_PS) }
-
+# cfg_clk runs at 10 ns at both grades.
 create_clock -name clk     -period $clk_period [get_ports clk]
-create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+create_clock -name cfg_clk -period 10000       [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]

@@ -42,8 +42,9 @@ proc read_constraints {} {
   }
 
   # Scan enable stays free in the layout, so that shift paths get hold repair.
-  # Its setup paths are timed at 100 MHz in the shift mode alone, so the layout
-  # does not time them against clk.
+  # No sign-off mode times a path from scan_en, since the functional mode holds
+  # it at 0 and the shift mode at 1, so the layout does not time its setup
+  # paths against clk either.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 
