@@ -177,11 +177,12 @@ G6   medium   The locked limits give clk 0.941 ns, so "the same        (a) No ch
               would change the abstract's supply pins. The plan does   it. (b) A grid change stays on M8 and below.     SDC views of make views
               not say at which period the hand-off constraints are     (c) The views carry the functional constraints
               written.                                                 at 800 ps and at 941 ps.
-G7   medium   The testbench model's 48-cycle window covers a cfg_clk   No fix in the design: the window is part of the  make bench-1250-cfg-9.2 (open:
-              period of at most 11.5 clk periods, so at 800 ps the     locked testbench model. The proof of the held    the tables run fails there);
-              main testbench cannot run cfg_clk at 10 ns, and the      request covers 10 to 13 clk periods, the chain   make survivors-formal; run r22
-              reset cases never run at the shipped ratio of 12.5.      testbench runs at 10 ns against 800 ps, and the
-                                                                       main testbench at 8.5 ns. Open.
+G7   medium   The testbench model's 48-cycle window covers a cfg_clk   In release 2.0 the window was part of the locked make bench-1250 (cfg_clk at
+              period of at most 11.5 clk periods, so at 800 ps the     model, and the main testbench ran at 8.5 ns.     10 ns); make
+              main testbench cannot run cfg_clk at 10 ns, and the      From release 2.1 the model's window follows the  bench-1250-cfg-9.2; make
+              reset cases never run at the shipped ratio of 12.5.      cfg_clk period, and the testbench, the power     survivors-formal
+                                                                       workload and the 800 ps sign-off run cfg_clk at
+                                                                       10 ns. Closed.
 G8   medium   The spare flip-flops (DFFHQNx1) are not scan cells, so   The spare flip-flops are SDFHx1 with D, SI and   make spares-check, scan-shift;
               a fix that takes one leaves a register outside the       SE held low; they stay off the chains until a    run r22
               chains. They are unprotected until the tree stands.      fix takes one. They are made and checked in the

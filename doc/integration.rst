@@ -129,7 +129,8 @@ release 1.1 and the last two come with 2.1.
 - The head slice's ``rx_valid`` is the phase reference of the chain and must be
   0 in every cycle between sample cycles, so it is 1 only in cycles of one
   parity. Every other slice receives the same pattern a multiple of four
-  cycles later (interface, section 3.1).
+  cycles later, and until its upstream neighbour sends beats its ``rx_valid``
+  must also be 0 between sample cycles (interface, section 3.1).
 - At power-up ``rst_n`` and ``cfg_rst_n`` are asserted together, with both
   clocks running, and both stay low at the same time for at least five
   ``cfg_clk`` cycles (interface, section 7.4).
@@ -169,15 +170,13 @@ Result in run r22          SIGNOFF PASS, 31       SIGNOFF PASS, 28
 ========================== ====================== ======================
 
 The chip runs ``cfg_clk`` at 10 ns at both grades, which is 12.5 periods of
-``clk`` at 800 ps. The locked testbench model answers the register port
-within a window that covers at most 11.5 ``clk`` periods per ``cfg_clk``
-period, so the 800 ps sign-off runs its testbench and power workload with
-``cfg_clk`` at 8.5 ns and times the functional mode there. The ratio of 12.5
-is covered by the proof of the held register request, which holds for 10 to
-13 ``clk`` periods per ``cfg_clk`` period (``make survivors-formal``), and by
-the chain testbench at 10 ns against 800 ps (``make bench-1250``), but not by
-the main testbench. This stays open as finding G7 of the document
-"echo_slice design review" (section 4).
+``clk`` at 800 ps. In release 2.0 the locked testbench model answered the
+register port within a window that covered at most 11.5 ``clk`` periods per
+``cfg_clk`` period, so the 800 ps sign-off of 2.0 ran its testbench and power
+workload with ``cfg_clk`` at 8.5 ns, as the table shows. From release 2.1 the
+model's window follows the ``cfg_clk`` period, and the testbench, the power
+workload and the timing of the 800 ps sign-off all take ``cfg_clk`` at 10 ns
+(finding G7 of the document "echo_slice design review", section 4).
 
 The layout holds 490 spare cells in 35 groups, one near the centre of each
 tile of a 7 x 5 grid over the core, so that a later fix can be made in metal
@@ -473,7 +472,8 @@ the event.
 
 The table below gives the power and supply figures of run r22 at TT and
 0.7 V, each from the sign-off configuration of its period, on that
-configuration's workload. The 800 ps workload runs ``cfg_clk`` at 8.5 ns.
+configuration's workload. The 800 ps workload of run r22 ran ``cfg_clk`` at
+8.5 ns.
 
 =================================== ============================ ============================
 Figure                              941 ps                       800 ps

@@ -94,7 +94,10 @@ the upstream beats arrive every second cycle on the sample phase (section
 neighbour even where ``rx_valid`` is also high between sample cycles. Before
 the upstream slice sends beats, the first ``rx_valid`` starts the cadence as
 above, so after a reset of the whole chain the phase of every slice comes from
-the parity of its own ``rx_valid``.
+the parity of its own ``rx_valid``. Until its upstream neighbour sends beats,
+``rx_valid`` of a slice with CTRL.HEAD = 0 must therefore be 0 between sample
+cycles, as in the head slice. A 1 there can start the cadence off phase, and
+the slice's contributions are then lost until its next core reset.
 
 Samples 4w to 4w+3 form word w of the delay line, which holds the latest 256
 words (1,024 samples).
@@ -121,7 +124,9 @@ beat carrying upstream sample n meets the local contribution of the same
 sample.
 
 A beat that arrives off the sample phase, so that no local contribution is due
-in cycle t + 4, leaves as the saturated upstream value alone.
+in cycle t + 4, leaves as the saturated upstream value alone. In a slice with
+CTRL.HEAD = 0, ``casc_out_valid`` is 1 only for upstream beats, and a local
+contribution that is due in any other cycle is dropped.
 
 In the head slice (CTRL.HEAD = 1) ``casc_in_valid`` and ``casc_in_data`` are
 ignored, and ``casc_out_valid`` is high in cycle rx(n) + 26 for every sample n,
@@ -158,9 +163,11 @@ Bits    Field         Meaning
 A record is accepted at the end of every cycle in which ``scat_valid`` and
 ``scat_ready`` are both 1. ``scat_ready`` comes from a register. It is 0 in
 every cycle in which the core reset acts and during the initialization after
-it, and while both table buffers are taken
-(one waiting for or in the count and place passes of the sorter, the other
-holding a complete table). The sender may raise ``scat_valid`` at any time and
+it. It falls one cycle after both table buffers are taken (one waiting for or
+in the count and place passes of the sorter, the other holding a complete
+table), and stays 0 until a buffer frees. A record accepted in the cycle in which
+both buffers are taken waits in the port register until a buffer frees, and
+is then written to it. The sender may raise ``scat_valid`` at any time and
 must hold the record until it is accepted.
 
 4.3 Tables
@@ -176,8 +183,9 @@ A chirp strobe that finds a table open (at least one record accepted, no
 ``scat_last`` yet) closes it as incomplete: the table is discarded and
 INCOMPLETE_COUNT adds one. The records that follow, up to and including the
 next record with ``scat_last``, are discarded too, because they are the rest of
-the interrupted table. The next table starts with the record after that. A strobe that arrives while
-those records are being discarded finds no table open and is not counted.
+the interrupted table, and add nothing to OVERFLOW_COUNT. The next table
+starts with the record after that. A strobe that arrives while those records
+are being discarded finds no table open and is not counted.
 
 From release 2.1, a core reset that finds a table open, or finds the rest of
 one being discarded, leaves the slice discarding in the same way after its
@@ -235,9 +243,10 @@ The sorter is busy from the cycle in which it takes a table until the cycle
 before that table's set starts waiting, whatever strobes come meanwhile. A
 table whose ``scat_last`` is accepted while the sorter is busy, or while
 another complete table waits for the sorter, is sorted as soon as the sorter
-is idle and is not timed. A table whose ``scat_last`` is accepted in the first
-cycle in which the previous set is waiting is therefore timed, and one
-accepted in the cycle before is not.
+is idle and is not timed. Its set waits no later than T_sort cycles after
+the first cycle in which the previous set waits. A table whose ``scat_last``
+is accepted in the first cycle in which the previous set is waiting is
+therefore timed, and one accepted in the cycle before is not.
 
 5 Rendering arithmetic
 ======================
@@ -270,7 +279,9 @@ limits to -32,768 and 32,767. The gain is thus m / 64 * 2^-s.
 Channel sum. For each channel and each of I and Q, the local contribution L is
 the exact sum of the rendered samples of the lanes on that channel (up to 19
 bits). The output is sat16(L + U), with U the upstream value, or 0 in the head
-slice. Every output value that is limited adds one to SATURATION_COUNT.
+slice. Every value on ``casc_out_data`` that is limited adds one to
+SATURATION_COUNT. The limit inside a lane (sat16 of the amplitude step) is not
+counted.
 
 6 Tap switch
 ============
@@ -286,8 +297,10 @@ last sample 4w+3 is taken in a cycle after t_s. Then:
 
 If no set is waiting, the old set stays active, its phases run on, and
 NOT_READY_COUNT adds one. A strobe before the cadence has started (section 3.1)
-is held until it starts, and w is then 0. Of several strobes before the cadence
-starts, the last that finds a set waiting decides the set. Strobes must be at least 32 cycles
+takes the waiting set at once: SCENE_STATUS bit 0 falls, and a set finished
+later waits for the next strobe. Only the switch waits for the cadence, and w
+is then 0. Of several strobes before the cadence starts, the last that finds a
+set waiting decides the set. Strobes must be at least 32 cycles
 apart. After a core reset no set is active and every lane is idle.
 
 7 Resets
@@ -304,8 +317,8 @@ samples it high again. Every low pulse of ``rst_n`` that spans a clock edge
 gives at least one cycle of reset. While the reset acts, and during the
 initialization that follows, ``scat_ready`` is 0 and the sample input and
 cascade input are ignored. ``casc_out_valid`` is 0 from the reset's second
-cycle on, and in its first cycle it carries only a beat that was already
-due. ``scat_ready`` is taken from
+cycle on, and in its first cycle it carries the beat that was due, if there
+was one. ``scat_ready`` is taken from
 the synchronizer ahead of the last register, so it falls at the same edge as
 the reset begins to act (section 4.3 for the last record accepted before it).
 Release 2.1 had no third register: its reset acted one cycle earlier, and
@@ -331,7 +344,9 @@ Open table or rest being discarded   rest discarded up to and       no table ope
 
 After the reset ends, an initialization of 256 cycles writes zero to every word
 of the counts memory and of both delay-line replicas. The first cycle after it
-is still ignored at the ports. From the cycle after that, in which
+is still ignored at the ports, apart from ``chirp_strobe``, which is taken in
+every cycle in which the reset does not act, the initialization and the cycle
+after it included. From the cycle after that, in which
 ``scat_ready`` rises, records, samples and cascade beats count, and the sample
 cadence waits for ``rx_valid`` (section 3.1). The configuration side is not
 reset by ``rst_n``.
@@ -462,7 +477,7 @@ other, so it can add to NOT_READY_COUNT.
 
 The table below lists the registers. Counters are 16 bits wide, stop at 65,535,
 and are cleared by a write of any value to their address. Each counter sits in
-the core domain.
+the core domain. Bits outside the listed fields read 0 and ignore writes.
 
 ======= ================= ===== ======= =============================================
 Address Name              Side  Access  Fields (reset value)
@@ -471,7 +486,8 @@ Address Name              Side  Access  Fields (reset value)
 0x001   STATUS            cfg   RO/W1C  0 CORE_IN_RESET, 1 ACCESS_IN_RESET (W1C)
 0x002   CTRL              core  RW      0 ENABLE (0), 1 HEAD (0, section 7.1)
 0x003   CHAN_EN           core  RW      7:0 channel enables (0xFF)
-0x004   TABLE_CMD         core  WO      0 EMPTY: write 1 to make an empty finished set
+0x004   TABLE_CMD         core  WO      0 EMPTY: write 1 to make an empty finished set,
+                                        reads 0
 0x005   SCENE_STATUS      core  RO      0 set waiting, 1 sorter busy, 11:8 active
                                         taps, 24:16 records in the last table
 0x006   SORT_CYCLES       core  RO      11:0 T_sort of the last timed table (0)
@@ -483,10 +499,10 @@ Address Name              Side  Access  Fields (reset value)
 0x015   SATURATION_COUNT  core  RO/clr  15:0 limited output values
 ======= ================= ===== ======= =============================================
 
-From release 2.1 the version byte of ID gives the release, with the major
-number in bits 15:12 and the minor number in bits 11:8. Release 2.1 reads
-0xEC51_21_08, and releases 1.0 to 2.0 read 0x01 in this byte. The RTL of the
-next base, release 3.0, reads 0xEC51_30_08.
+From release 2.1 the version byte of ID gives the release of the RTL, with
+the major number in bits 15:12 and the minor number in bits 11:8. Releases 1.0
+to 2.0 read 0x01 in this byte, release 2.1 reads 0xEC51_21_08, releases 3.0
+and 4.0 read 0xEC51_30_08, and releases 3.1 and 4.1 read 0xEC51_31_08.
 
 A change of CTRL.ENABLE takes effect at an output word boundary within 16
 cycles of the write's arrival in the core; samples in that window may be
@@ -499,6 +515,9 @@ without a write (section 7.1).
 Apart from a core reset, SORT_CYCLES changes only at the end of a timed
 table's sort (section 4.4). A table that is sorted without being timed leaves
 it as it was.
+
+SCENE_STATUS[24:16] is set when a table's ``scat_last`` is accepted, and
+reads 0 after a core reset.
 
 SCENE_STATUS[11:8] counts the taps of the active set, so it changes only at a
 tap switch (section 6) and at a core reset, which sets it to 0. While a strobe

@@ -223,9 +223,10 @@ when each slice's input arrives four cycles after its upstream neighbour's.
 ===========================
 
 Records arrive at up to one a cycle into a port register. ``scat_ready`` is a
-register computed from the next state of the port register and the table
-buffers, so one register of slack is enough and no record is lost or taken
-twice. The sorter works on one table while the
+register computed from the next state of the table buffers alone, so it falls
+one cycle after both buffers are taken. The one record that can be accepted
+in that cycle waits in the port register until a buffer frees, so no record
+is lost or taken twice. The sorter works on one table while the
 other buffer fills. The counts memory is single-ported, so each
 read-modify-write takes two cycles. The table below gives the budget for a full
 table of 256 records.
@@ -562,10 +563,11 @@ stays at 28 ps for setup and 10 ps for hold, and the shift mode stays at
 period of ``clk``, so they tighten with it. ``cfg_clk`` stays at 10 ns, which
 is 12.5 periods of ``clk`` at 800 ps and 10.6 at 941 ps. The proof of the held
 register request covers a ``cfg_clk`` period of 10 to 13 ``clk`` periods, so
-both grades. The testbench's model leaves register answers open for 48 cycles
-around a core reset, which covers a ``cfg_clk`` period of at most 11.5 ``clk``
-periods. At 800 ps the main testbench therefore runs ``cfg_clk`` at 8.5 ns,
-the ratio of 10 ns to 941 ps, and the chain testbench at 10 ns.
+both grades. The testbench's model leaves register answers open around a
+core reset for a window that follows the ``cfg_clk`` period, so at 800 ps the
+testbenches, the power workload and the timing of sign-off all run
+``cfg_clk`` at 10 ns. ``make bench-1250-cfg-9.2`` also runs the main
+testbench with ``cfg_clk`` at 9.2 ns, 11.5 ``clk`` periods.
 
 The port budgets are absolute, so the time left inside the block shrinks by
 the full 141 ps. The table below gives, for each interface, the time from the
@@ -631,9 +633,9 @@ global route before the next:
    ``scan_en`` free, so that shift paths get hold repair, and so far also timed
    its setup paths in functional mode against ``clk``, through the crossing
    bound into the register port. At 800 ps these read -120 ps after the tree,
-   and the repair judged the target out of reach and stopped early. Sign-off
-   never times them there: the functional mode holds ``scan_en`` at 0, and the
-   shift mode runs at 100 MHz. In 1.0 the same paths set the flow's worst
+   and the repair judged the target out of reach and stopped early. No
+   sign-off mode times a path from ``scan_en``: the functional mode holds it
+   at 0 and the shift mode at 1. In 1.0 the same paths set the flow's worst
    slack about 50 ps below sign-off's (run r03).
 2. Synthesis aims at 800 ps with more effort. At medium effort its estimate
    missed by 111 ps with 40,878 cells, and at high effort by 59 ps with 39,786.
