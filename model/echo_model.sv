@@ -322,6 +322,8 @@ package echo_model_pkg;
     bit       sort_cycles_known;
     longint   busy_release;
     longint   set_first_waits;
+    bit       waited_before_end;
+    longint   scene_event;
     int       sorted_records;
     bit       sorted_idle;
     longint   both_taken_from;
@@ -460,6 +462,8 @@ package echo_model_pkg;
       sort_cycles_known = 0;
       busy_release = -1;
       set_first_waits = -1;
+      waited_before_end = 0;
+      scene_event = 0;
       sorted_records = 0;
       sorted_idle = 0;
       both_taken_from = -1;
@@ -791,6 +795,7 @@ package echo_model_pkg;
         end else if (job.replace_expected) begin
           count_high(REPLACED, -1);
         end
+        waited_before_end = (waiting != null);
         waiting = set;
         if (job.sort_cycles >= 0) begin
           last_sort_cycles = job.sort_cycles;
@@ -828,13 +833,15 @@ package echo_model_pkg;
       bit      idle;
       accepted = open_count;
 
-      // The sorter is busy up to and including the first cycle in which the
-      // previous set waits, so a table that ends in that cycle is not timed
-      // and one that ends in the next cycle is. A sort of unknown length is
-      // taken to have ended before its bound.
-      idle = jobs.size() == 0 && set_first_waits != now;
-      if (jobs.size() == 0 && set_first_waits == now)
+      // The sorter is idle from the first cycle in which the previous set
+      // waits, so a table that ends in that cycle is timed and one that ends
+      // a cycle earlier is not. The previous set was finished earlier in
+      // this cycle, so its T_sort is kept until this table's sort ends. A
+      // sort of unknown length is taken to have ended before its bound.
+      idle = sorter_idle();
+      if (idle && set_first_waits == now)
         tables_at_sort_end++;
+      scene_event = now;
 
       job = new();
       foreach (open_records[index])
@@ -893,6 +900,7 @@ package echo_model_pkg;
       while (probe_strobes.size() > 0 && probe_strobes[0] < now)
         void'(probe_strobes.pop_front());
       probe = probe_strobes.size() > 0 && probe_strobes[0] == now;
+      scene_event = now;
 
       if (open_count > 0) begin
         count(INCOMPLETE, 1);
@@ -1211,8 +1219,25 @@ package echo_model_pkg;
       counter_high[counter] = value;
     endfunction
 
+    // Idle in the cycle that the bench drives next. A sort of known length
+    // leaves the sorter idle from the first cycle in which its set waits.
     function bit sorter_idle();
-      return jobs.size() == 0;
+      return jobs.size() == 0
+             || jobs.size() == 1 && jobs[0].ready_early == jobs[0].ready_late && jobs[0].ready_late <= now;
+    endfunction
+
+    // SCENE_STATUS[1:0] in a past cycle near the end of the last sort of
+    // known length, or -1 where a strobe, a table, a command or a reset may
+    // have moved them since. The sorter is busy up to the cycle before its
+    // set waits and idle from that cycle on, so 3 is never right with no
+    // set waiting before.
+    function int sort_end_status(longint at);
+      if (jobs.size() > 0 || set_first_waits < 0 || in_reset || at >= now || waiting_unknown
+          || empty_in_flight || empty_unsettled || scene_event >= at || scene_event >= set_first_waits)
+        return -1;
+      if (at < set_first_waits)
+        return {1'b1, waited_before_end};
+      return 2'b01;
     endfunction
 
     function longint sample_cycle(longint n);
@@ -1278,6 +1303,7 @@ package echo_model_pkg;
       if (address == ADDR_TABLE_CMD && data[0]) begin
         strobe_quiet_until = now + 1000000;
         empty_in_flight = 1;
+        scene_event = now;
       end
     endfunction
 
@@ -1291,6 +1317,7 @@ package echo_model_pkg;
       if (address == ADDR_TABLE_CMD) begin
         strobe_quiet_until = now + 8;
         empty_in_flight = 0;
+        scene_event = now;
       end
       if (address == ADDR_STATUS) begin
         if (data[1]) begin
@@ -1552,8 +1579,21 @@ package echo_model_pkg;
         ADDR_SCENE_STATUS: begin
           logic [31:0] mask;
           logic [31:0] value;
+          int          early;
+          int          late;
           mask = 32'hFE00_F0FC;
           value = '0;
+
+          // The core samples one cycle between start and ack.
+          early = sort_end_status(start);
+          late = sort_end_status(ack);
+          if (early >= 0 && late >= 0 && got[1:0] !== early[1:0] && got[1:0] !== late[1:0])
+            return $sformatf("SCENE_STATUS read %h across the end of a sort, expected bits 1:0 of %0d or %0d",
+                             got, early, late);
+          if (early >= 0 && early == late) begin
+            mask[1:0] = 2'b11;
+            value[1:0] = early[1:0];
+          end
           if (jobs.size() == 0 && now > busy_release + 32 && now > strobe_quiet_until + 32
               && start > busy_release + 16 && !waiting_unknown) begin
             mask[0] = 1;

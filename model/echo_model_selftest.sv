@@ -112,6 +112,40 @@ module echo_model_selftest;
     errors = m.errors;
   endtask
 
+  // A one-record table ends at t0 and its set waits from t0 + 528. Returns
+  // SCENE_STATUS[1:0] as the model gives it for the cycles t0 + 527 and
+  // t0 + 528, and whether the sorter counts as idle in each.
+  task automatic status_at_sort_end(bit set_before, output int busy_end, output int set_start,
+                                    output bit idle_early, output bit idle_late, output int errors);
+    echo_model m;
+    longint    t0;
+    m = new(8, "status at sort end");
+    power_up(m);
+    repeat (60)
+      step(m, 1, 0, 0, 0, 0, 0);
+    if (set_before) begin
+      m.register_write_begin(ADDR_TABLE_CMD, 32'h1);
+      repeat (40)
+        step(m, 1, 0, 0, 0, 0, 0);
+      m.register_write(ADDR_TABLE_CMD, 32'h1, m.now - 40, m.now, 0);
+      repeat (20)
+        step(m, 1, 0, 0, 0, 0, 0);
+    end
+    m.expect_sort_cycles(528);
+    t0 = m.now;
+    step(m, 1, 0, 0, 1, 1, 0);
+    while (m.now < t0 + 527)
+      step(m, 1, 0, 0, 0, 0, 0);
+    idle_early = m.sorter_idle();
+    step(m, 1, 0, 0, 0, 0, 0);
+    idle_late = m.sorter_idle();
+    repeat (20)
+      step(m, 1, 0, 0, 0, 0, 0);
+    busy_end = m.sort_end_status(t0 + 527);
+    set_start = m.sort_end_status(t0 + 528);
+    errors = m.errors;
+  endtask
+
   // One clk cycle with the record handshake given in full.
   task automatic port_step(echo_model m, bit rst_n, bit scat_valid, bit scat_last, bit ready);
     m.cycle(rst_n, 0, 16'h0, 16'h0, 0, '0, scat_valid, scat_last, make_record(40, 1, 50, 0, 24'h0, 16'h0),
@@ -292,20 +326,42 @@ module echo_model_selftest;
     end
 
     // ------------------------------------------------------------------------
-    // Idle sorter: a table that ends as the previous set first waits is not
-    // timed, one that ends a cycle later is
+    // Idle sorter: a table that ends a cycle before the previous set first
+    // waits is not timed, one that ends as it first waits is
     // ------------------------------------------------------------------------
     begin
       bit timed;
       int errors;
+      table_after(527, timed, errors);
+      expect_equal("table ending a cycle before the set first waits, timed", timed, 0);
+      expect_equal("errors", errors, 0);
       table_after(528, timed, errors);
-      expect_equal("table ending as the set first waits, timed", timed, 0);
+      expect_equal("table ending as the set first waits, timed", timed, 1);
       expect_equal("errors", errors, 0);
       table_after(529, timed, errors);
       expect_equal("table ending a cycle later, timed", timed, 1);
       expect_equal("errors", errors, 0);
       table_after(530, timed, errors);
       expect_equal("table ending two cycles later, timed", timed, 1);
+      expect_equal("errors", errors, 0);
+    end
+
+    // ------------------------------------------------------------------------
+    // SCENE_STATUS[1:0] at the end of a sort: busy, then the set waiting
+    // ------------------------------------------------------------------------
+    for (int set_before = 0; set_before < 2; set_before++) begin
+      int    busy_end;
+      int    set_start;
+      bit    idle_early;
+      bit    idle_late;
+      int    errors;
+      string name;
+      name = set_before ? "set waiting before" : "no set waiting before";
+      status_at_sort_end(set_before, busy_end, set_start, idle_early, idle_late, errors);
+      expect_equal({"status a cycle before the set waits, ", name}, busy_end, set_before ? 3 : 2);
+      expect_equal({"status as the set first waits, ", name}, set_start, 1);
+      expect_equal({"idle a cycle before the set waits, ", name}, idle_early, 0);
+      expect_equal({"idle as the set first waits, ", name}, idle_late, 1);
       expect_equal("errors", errors, 0);
     end
 

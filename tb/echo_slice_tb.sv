@@ -219,9 +219,11 @@ module echo_slice_tb;
   bit           seen_valid = 0;
   logic [255:0] seen_data  = '0;
 
-  // probes: the cycle in which a CTRL write reached the core, and the first
+  // probes: the cycle in which a CTRL write reached the core, the cycle in
+  // which the core took the value of a SCENE_STATUS read, and the first
   // cycle of the last core reset
   longint  ctrl_write_core_cycle = -1;
+  longint  status_core_cycle     = -1;
   longint  core_rst_cycle        = -1;
   bit      core_rst_seen         = 0;
 
@@ -346,6 +348,9 @@ module echo_slice_tb;
       bench_error("scat_ready high while the core reset is active");
     if (dut.u_csr_port.write_command === 1'b1 && dut.u_csr_port.held_address == ADDR_CTRL)
       ctrl_write_core_cycle = cycle;
+    if (dut.u_csr_port.command === 1'b1 && dut.u_csr_port.held_write === 1'b0
+        && dut.u_csr_port.held_address == ADDR_SCENE_STATUS)
+      status_core_cycle = cycle;
     if (dut.u_core_reset.core_rst === 1'b1 && !core_rst_seen)
       core_rst_cycle = cycle;
     core_rst_seen = (dut.u_core_reset.core_rst === 1'b1);
@@ -471,6 +476,7 @@ module echo_slice_tb;
 
   // the last access that was acknowledged, and who the model said answers
   longint access_start    = -1;
+  longint access_ack      = -1;
   int     access_side     = 0;
 
   always @(posedge cfg_clk) begin
@@ -616,6 +622,7 @@ module echo_slice_tb;
 
     side = model.answer_side(start, ack_cycle);
     access_start = start;
+    access_ack = ack_cycle;
     access_side = side;
     // The port's own reset ends two or three cycles after cfg_rst_n rises.
     if (start_cfg < cfg_reset_cycle + 4) begin
@@ -1326,7 +1333,7 @@ module echo_slice_tb;
     int          sizes[3];
     int          measured;
 
-    cycle_limit = 140000;
+    cycle_limit = 220000;
     sizes = '{256, 257, 300};
     power_up();
     configure(1, 1, 8'hFF);
@@ -1632,12 +1639,14 @@ module echo_slice_tb;
       bench_error($sformatf("the late table ended %0d cycles after the full one, expected %0d",
                             last_accept_cycle - complete, 5 * 256 + 523 - 1));
     wait_sorted(sort_cycles);
+    if (sort_cycles != 5 * 256 + 523)
+      bench_error($sformatf("SORT_CYCLES read %0d after a table that ended a cycle before the set waits, expected %0d",
+                            sort_cycles, 5 * 256 + 523));
     strobe();
     wait_cycles(100);
 
-    // A table that ends in the first cycle in which the full table's set
-    // waits is not timed either, because the sorter is busy up to and
-    // including that cycle.
+    // a table that ends in the first cycle in which the full table's set
+    // waits is timed
     random_table(256, 2, records);
     model.expect_sort_cycles(5 * 256 + 523);
     send_table(records, 1, 0);
@@ -1651,8 +1660,13 @@ module echo_slice_tb;
       bench_error($sformatf("the late table ended %0d cycles after the full one, expected %0d",
                             last_accept_cycle - complete, 5 * 256 + 523));
     wait_sorted(sort_cycles);
+    if (sort_cycles != 5 * 1 + 523)
+      bench_error($sformatf("SORT_CYCLES read %0d after a table that ended as the set first waits, expected %0d",
+                            sort_cycles, 5 * 1 + 523));
     strobe();
     wait_cycles(100);
+
+    sort_end_cases();
     $display("tables ending as a set first waits: %0d", model.tables_at_sort_end);
     if (model.tables_at_sort_end == 0)
       bench_error("no table ended in the cycle in which a strobe first finds the set waiting");
@@ -1688,6 +1702,175 @@ module echo_slice_tb;
     limit = cycle + 1000;
     while (stream_data.size() > left && cycle < limit)
       @(tick);
+  endtask
+
+  // ==========================================================================
+  // Test: end of a sort
+  // ==========================================================================
+
+  // A 10-record table, then a 3-record table whose scat_last comes offset
+  // cycles after the first cycle in which the first set waits. No strobe
+  // comes between them.
+  task automatic sort_end_timing(int offset);
+    record_t first[$];
+    record_t second[$];
+    record_t last[$];
+    longint  set_waits;
+    int      sort_cycles;
+    int      expected;
+
+    strobe();
+    wait_cycles(60);
+    random_table(10, 2, first);
+    random_table(3, 2, second);
+    last = {second.pop_back()};
+
+    accept_cycles = {};
+    log_accepts = 1;
+    model.expect_sort_cycles(5 * 10 + 523);
+    send_table(first, 1, 0);
+    wait_stream_empty();
+    log_accepts = 0;
+    if (accept_cycles.size() != 10 || accept_cycles[9] - accept_cycles[0] != 9)
+      bench_error("the 10-record table was not taken at one record a cycle");
+    set_waits = last_accept_cycle + 5 * 10 + 523;
+
+    wait_cycles($urandom_range(0, 400));
+    send_table(second, 0, 0);
+    wait_stream_empty();
+    wait_until(set_waits + offset - 1);
+    model.expect_sort_cycles(5 * 3 + 523);
+    send_table(last, 1, 0);
+    wait_stream_empty();
+    if (last_accept_cycle != set_waits + offset)
+      bench_error($sformatf("the 3-record table ended %0d cycles after the first set waits, expected %0d",
+                            last_accept_cycle - set_waits, offset));
+
+    // Only a table that ends before the set waits is left untimed.
+    wait_until(set_waits + 600);
+    wait_sorted(sort_cycles);
+    expected = (offset < 0) ? 5 * 10 + 523 : 5 * 3 + 523;
+    $display("3-record table ending %0d cycles after the 10-record set waits: SORT_CYCLES %0d",
+             offset, sort_cycles);
+    if (sort_cycles != expected)
+      bench_error($sformatf("SORT_CYCLES read %0d after a table that ended %0d cycles after the set waits, expected %0d",
+                            sort_cycles, offset, expected));
+    strobe();
+    wait_cycles(60);
+  endtask
+
+  // One-record tables, each set taken by a strobe before the next table, and
+  // one read of SCENE_STATUS per table whose core cycle falls near the first
+  // cycle in which the set waits. Bits 1:0 must read 2 before that cycle and
+  // 1 from it on. The core cycle is seen only through the probe, so the runs
+  // without it check the read's window and that both values were seen.
+  //
+  // The core registers its inputs once, so a read whose value the core took
+  // in cycle c shows what a strobe at the port in cycle c - 1 would find.
+  localparam int STATUS_READS = 96;
+  localparam int INPUT_STAGE  = 1;
+
+  function automatic string wait_text(longint offset);
+    if (offset == 0)
+      return "W";
+    return $sformatf("W%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  task automatic sort_end_status();
+    int     lead;
+    int     busy_reads;
+    int     waiting_reads;
+    int     sampled[longint];
+    string  offsets;
+
+    // The core takes a read about 1.5 cfg_clk periods after the bench asks
+    // for it, so each read is asked for that far ahead of W, give or take
+    // 6 cycles.
+    lead = int'($floor(1.5 * cfg_period_ns / clk_period_ns + 0.5));
+    busy_reads = 0;
+    waiting_reads = 0;
+    for (int number = 0; number < STATUS_READS; number++) begin
+      record_t     records[$];
+      longint      set_waits;
+      logic [31:0] value;
+
+      wait_cycles($urandom_range(0, 40));
+      random_table(1, 2, records);
+      model.expect_sort_cycles(5 * 1 + 523);
+      send_table(records, 1, 0);
+      wait_stream_empty();
+      set_waits = last_accept_cycle + 5 * 1 + 523;
+      wait_until(set_waits - lead + int'($urandom_range(0, 12)) - 6);
+      status_core_cycle = -1;
+      csr_read(ADDR_SCENE_STATUS, value);
+
+      if (value[1:0] == 2'b10)
+        busy_reads++;
+      else if (value[1:0] == 2'b01)
+        waiting_reads++;
+      else
+        bench_error($sformatf("SCENE_STATUS bits 1:0 read %0d near the end of a sort, expected 2 or 1",
+                              value[1:0]));
+      if (access_start >= set_waits && value[1:0] != 2'b01)
+        bench_error($sformatf("SCENE_STATUS bits 1:0 read %0d in a read that started %0d cycles after the set waits",
+                              value[1:0], access_start - set_waits));
+      if (access_ack < set_waits && value[1:0] != 2'b10)
+        bench_error($sformatf("SCENE_STATUS bits 1:0 read %0d in a read acknowledged %0d cycles before the set waits",
+                              value[1:0], set_waits - access_ack));
+`ifdef DESIGN_PROBES
+      if (status_core_cycle < 0) begin
+        bench_error("no core cycle seen for the SCENE_STATUS read");
+      end else begin
+        longint seen;
+        int     expected;
+        seen = status_core_cycle - INPUT_STAGE;
+        expected = (seen < set_waits) ? 2 : 1;
+        if (value[1:0] != expected)
+          bench_error($sformatf("SCENE_STATUS bits 1:0 read %0d in cycle %s, expected %0d",
+                                value[1:0], wait_text(seen - set_waits), expected));
+        if (model.sort_end_status(seen) != expected)
+          bench_error($sformatf("the model gives SCENE_STATUS bits 1:0 of %0d in cycle %s, expected %0d",
+                                model.sort_end_status(seen), wait_text(seen - set_waits), expected));
+        if (sampled.exists(seen - set_waits))
+          sampled[seen - set_waits]++;
+        else
+          sampled[seen - set_waits] = 1;
+      end
+`endif
+      strobe();
+    end
+
+    $display("SCENE_STATUS across the end of a sort: %0d reads, %0d busy and %0d with the set waiting",
+             STATUS_READS, busy_reads, waiting_reads);
+    if (busy_reads == 0 || waiting_reads == 0)
+      bench_error("the SCENE_STATUS reads did not see both the busy sorter and the waiting set");
+`ifdef DESIGN_PROBES
+    offsets = "";
+    for (longint offset = -40; offset <= 40; offset++)
+      if (sampled.exists(offset))
+        offsets = {offsets, $sformatf(" %s:%0d", wait_text(offset), sampled[offset])};
+    $display("  cycle of each read, from the first cycle W in which the set waits:%s", offsets);
+    for (longint offset = -1; offset <= 1; offset++)
+      if (!sampled.exists(offset))
+        bench_error($sformatf("no SCENE_STATUS read sampled cycle %s", wait_text(offset)));
+`else
+    $display("  the probe is not compiled in this build, so the core cycle of each read is not seen");
+`endif
+  endtask
+
+  task automatic sort_end_cases();
+    for (int offset = -1; offset <= 1; offset++)
+      sort_end_timing(offset);
+    sort_end_status();
+  endtask
+
+  task automatic test_sort_end();
+    cycle_limit = 100000;
+    power_up();
+    configure(1, 1, 8'hFF);
+    start_samples(SAMPLES_RANDOM, 1);
+    sort_end_cases();
+    check_registers();
   endtask
 
   // ==========================================================================
@@ -3129,6 +3312,7 @@ module echo_slice_tb;
       "head_write":    test_head_write();
       "crossing_edge": test_crossing_edge();
       "reset_overlap": test_reset_overlap();
+      "sort_end":      test_sort_end();
       default:         bench_error($sformatf("unknown test %s", test_name));
     endcase
 
