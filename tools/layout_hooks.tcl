@@ -21,3 +21,16 @@ proc optimization_settings {} {
 proc setup_repair_options {} {
   return -few_cells
 }
+
+# update_layout has the routed layout take on the new netlist: kept cells stay
+# in place, new ones are placed and repaired, and their nets globally routed.
+# Its count of cells is read from message ECO-0023.
+proc take_netlist {netlist} {
+  utl::teeStringBegin
+  update_layout $netlist
+  set report [utl::teeStringEnd]
+  if {![regexp {Of (\d+) cells (\d+) go and (\d+) come; (\d+) pins} $report -> cells removed added moved]} {
+    utl::error FLW 171 "update_layout printed no count of cells (ECO-0023)"
+  }
+  dict create cells $cells removed $removed added $added moved $moved
+}
