@@ -29,20 +29,21 @@ signoff-lock:
 # Complete sign-off
 # ------------------------------------------------------------------------------
 # make signoff builds and signs off every layout in this tree, one after the
-# other: release 3.0's (LAYOUT=base) and the compact derivative of release 4.0
+# other: release 3.1's (LAYOUT=base) and the compact derivative of release 4.1
 # (LAYOUT=compact). make signoff-compact signs off the compact layout alone,
-# and make signoff-base release 3.0's alone; RECORD=1 and RELEASE=1 pass on.
+# and make signoff-base release 3.1's alone; RECORD=1 and RELEASE=1 pass on.
 #
-# For each layout, make signoff-layout builds it, the 1.1 layout that its
+# For each layout, make signoff-layout builds it (the layout of release 3.0 or
+# 4.0 from its commit, with the RTL ECO of 3.1 on top), the 1.1 layout that its
 # frozen check compares with, and signs it off at 941 ps and at 800 ps. It then
 # runs the project's own scripts on the final layout: scan shift, four-state
 # reset, targets at both periods, the spare cells and the ID version cells,
-# and the layout's own release targets: for release 3.0 its recovery targets
-# (make recovery) and the comparison of its GDS with that of run r44, for the
-# compact derivative the targets of release 4.0 (make derivative). Every part
-# runs, and any failure fails the target. Releases 2.0 and 2.1 are signed off
-# from their own commits by make release-2.0 and make release-2.1.
-LAYOUT_STEPS_base    := scan-shift reset-sim targets targets-1250 spares-check-final version-cells recovery gds-check-3.0
+# and the layout's own release targets: for the base the recovery targets of
+# release 3.0 (make recovery), for the compact derivative the targets of
+# release 4.0 (make derivative). Every part runs, and any failure fails the
+# target. Releases 2.0 to 4.0 are signed off from their own commits by make
+# release-2.0 to make release-4.0.
+LAYOUT_STEPS_base    := scan-shift reset-sim targets targets-1250 spares-check-final version-cells recovery
 LAYOUT_STEPS_compact := scan-shift reset-sim targets targets-1250 spares-check-final version-cells derivative
 
 .PHONY: signoff signoff-base signoff-compact signoff-layout
@@ -84,7 +85,7 @@ CI_STEPS := check-sine model-test bench bench-1250 sim bench-random-start surviv
 # The compact derivative's steps: its flow through placement from the same
 # netlist, its floorplan check against its own settings and against the
 # base's, the early sign-off of its placed layout, and the port budgets read
-# from its committed views (handoff/4.0) at both periods.
+# from its committed views (handoff/4.1) at both periods.
 .PHONY: compact-place compact-floorplan-check compact-floorplan-check-cross compact-early \
         compact-liberty-budget compact-liberty-budget-1250
 compact-liberty-budget:
@@ -137,5 +138,5 @@ help:
 	@echo "                   (RECORD=1: record the figures; RELEASE=1: the release bars)"
 	@echo "make release-1.0, release-1.1   rebuild and sign off an earlier release from"
 	@echo "                   its commit, in build/release-1.0 or build/release-1.1"
-	@echo "make release-2.0, release-2.1   the same for 2.0 and 2.1, then check the lock"
-	@echo "                   for the clone and compare its GDS with the released one"
+	@echo "make release-2.0 to release-4.0   the same for 2.0, 2.1, 3.0 and 4.0, then check"
+	@echo "                   the lock for the clone and compare its GDS with the released one"

@@ -22,6 +22,14 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} { sou
 proc tree_bounds {skew slew} { return {} }
 proc optimization_settings {} {}
 proc setup_repair_options {} { return {} }
+
+# A changed netlist taken into a routed layout, keeping every cell and wire that
+# still serves. Stock OpenROAD has no such command, so the ECO stage of
+# releases 3.1 and 4.1 needs the hook. The result gives the cells of the
+# layout, those removed and added, and the pins of kept cells that moved.
+proc take_netlist {netlist} {
+  utl::error FLW 172 "no command takes a netlist into a routed layout without the router's hook file"
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
 
 proc read_libraries {} {

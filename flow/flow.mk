@@ -63,8 +63,8 @@ NETLIST         := $(SYNTH_DIR)/$(DESIGN_TOP).v
 # ------------------------------------------------------------------------------
 # Layouts
 # ------------------------------------------------------------------------------
-# LAYOUT=base (the default) builds release 3.0's layout in build/flow.
-# LAYOUT=compact builds the compact derivative of release 4.0 from the same
+# LAYOUT=base (the default) builds release 3.1's layout in build/flow.
+# LAYOUT=compact builds the compact derivative, release 4.1, from the same
 # netlist in build/compact/flow: the same scripts, with the settings of
 # flow/settings_compact.tcl on top of the base's, its own outline, sign-off
 # configurations, hand-off folder and pictures.
@@ -76,10 +76,10 @@ LAYOUT_OUTLINE      := signoff/outline_compact.txt
 LAYOUT_NAME         := $(DESIGN_TOP)-compact
 LAYOUT_CONFIG       := signoff/$(DESIGN_TOP)_compact.toml
 LAYOUT_CONFIG_1250  := signoff/$(DESIGN_TOP)_compact_1250.toml
-LAYOUT_HANDOFF      := handoff/4.0
+LAYOUT_HANDOFF      := handoff/4.1
 LAYOUT_PICTURE      := doc/layout_compact
 LAYOUT_FEED_FILE    := signoff/$(DESIGN_TOP)_compact.feed.toml
-LAYOUT_TITLE        := the compact derivative (release 4.0)
+LAYOUT_TITLE        := the compact derivative (release 4.1)
 START_UTILIZATION   := 58
 else ifeq ($(LAYOUT),base)
 LAYOUT_BUILD        := build
@@ -88,10 +88,10 @@ LAYOUT_OUTLINE      := signoff/outline.txt
 LAYOUT_NAME         := $(DESIGN_TOP)
 LAYOUT_CONFIG       := signoff/$(DESIGN_TOP).toml
 LAYOUT_CONFIG_1250  := signoff/$(DESIGN_TOP)_1250.toml
-LAYOUT_HANDOFF      := handoff/3.0
+LAYOUT_HANDOFF      := handoff/3.1
 LAYOUT_PICTURE      := doc/layout
 LAYOUT_FEED_FILE    := signoff/$(DESIGN_TOP).feed.toml
-LAYOUT_TITLE        := release 3.0
+LAYOUT_TITLE        := release 3.1
 START_UTILIZATION   := 48
 else
 $(error LAYOUT is base or compact, not $(LAYOUT))
@@ -181,7 +181,57 @@ endef
 
 $(eval $(call late_stage,8_cts,$(FLOW_DIR)/7_detail_place.odb))
 $(eval $(call late_stage,9_global_route,$(FLOW_DIR)/8_cts.odb))
+# Releases 3.1 and 4.1 are the routed layouts of 3.0 and 4.0 with the RTL
+# change of 3.1 taken in by an ECO, so that every cell and wire that still
+# serves stays where the released layout has it. Their stage 10 is
+# flow/10_rtl_eco.tcl on the old layout's ECO stage, built from its commit by
+# make release-3.0-layout or release-4.0-layout, and the stages after it are
+# this tree's. LAYOUT_FROM=netlist routes this tree's own global routes in
+# stage 10 instead and lays the netlist out anew.
+LAYOUT_FROM  ?= eco
+ECO_RELEASE  := $(if $(filter compact,$(LAYOUT)),4.0,3.0)
+ECO_OLD_ODB  := build/release-$(ECO_RELEASE)/src/$(FLOW_DIR)/11_eco.odb
+ECO_DIR      := $(LAYOUT_BUILD)/rtl_eco
+ECO_TABLE    := $(ECO_DIR)/scan_table.txt
+ECO_NETLIST  := $(ECO_DIR)/$(DESIGN_TOP).eco.v
+
+# The stages up to global route of the final layout, which the target checks
+# read: the old layout's for an ECO.
+ROUTED_FROM_DIR := $(if $(filter eco,$(LAYOUT_FROM)),build/release-$(ECO_RELEASE)/src/$(FLOW_DIR),$(FLOW_DIR))
+
+ifeq ($(LAYOUT_FROM),eco)
+$(ECO_OLD_ODB):
+	$(MAKE) --no-print-directory release-$(ECO_RELEASE)-layout
+
+$(ROUTED_FROM_DIR)/4_scan_swap.odb $(ROUTED_FROM_DIR)/9_global_route.log: $(ECO_OLD_ODB)
+
+$(ECO_DIR)/scan_table.sha: $(ECO_OLD_ODB) flow/eco_scan_table.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(call input_hashes,$(PNR))
+
+$(ECO_TABLE): $(ECO_DIR)/scan_table.sha
+	ECO_OLD_ODB=$(ECO_OLD_ODB) ECO_TABLE=$@ \
+	  $(PNR_RUN) -log $(ECO_DIR)/scan_table.log flow/eco_scan_table.tcl > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/scan_table.log; exit 1; }
+	@grep -h '^\[stage\]' $(ECO_DIR)/scan_table.log
+
+$(ECO_DIR)/netlist.sha: $(NETLIST) $(ECO_TABLE) flow/eco_netlist.tcl FORCE
+	$(call input_hashes,$(PNR) $(DESIGN_TOP) $(LIB_FILES))
+
+$(ECO_NETLIST): $(ECO_DIR)/netlist.sha
+	ECO_TABLE=$(ECO_TABLE) ECO_NETLIST=$@ \
+	  $(PNR_RUN) -log $(ECO_DIR)/netlist.log flow/eco_netlist.tcl > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/netlist.log; exit 1; }
+	@grep -h '^\[stage\]' $(ECO_DIR)/netlist.log
+
+$(FLOW_DIR)/10_detail_route.sha: $(ECO_OLD_ODB) $(ECO_NETLIST) rtl/id_version.svh flow/10_rtl_eco.tcl $(LATE_COMMON) FORCE
+	$(call input_hashes,$(PNR) $(PNR_SETTINGS) $(CLK_PERIOD_PS) $(DESIGN_TOP) $(LIB_FILES) $(LIB_FILES_FAST) $(DONT_USE_CELLS))
+
+$(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/10_detail_route.sha
+	@mkdir -p $(FLOW_DIR)
+	ECO_OLD_ODB=$(ECO_OLD_ODB) ECO_NETLIST=$(ECO_NETLIST) \
+	  $(PNR_RUN) -log $(FLOW_DIR)/10_detail_route.log flow/10_rtl_eco.tcl > /dev/null 2>&1 || { tail -40 $(FLOW_DIR)/10_detail_route.log; exit 1; }
+	@grep -h '^\[stage\]' $(FLOW_DIR)/10_detail_route.log || true
+else
 $(eval $(call late_stage,10_detail_route,$(FLOW_DIR)/9_global_route.odb))
+endif
 $(eval $(call late_stage,11_eco,$(FLOW_DIR)/10_detail_route.odb))
 $(eval $(call late_stage,12_finish,$(FLOW_DIR)/11_eco.odb))
 
@@ -328,8 +378,8 @@ views: $(VIEW_FILES)
 # make handoff copies the abstract and the Liberty into handoff/, where sign-off
 # compares each with its rebuilt view. GDS, netlist and SPEF stay in the build.
 # A view that names one of the tools or a path of the kit is not copied. The
-# folder is the layout's: handoff/3.0 for the base, handoff/4.0 for the
-# compact derivative.
+# folder is the layout's: handoff/3.1 for the base, handoff/4.1 for the
+# compact derivative. Those of earlier releases stay as they were handed off.
 HANDOFF_DIR     := $(LAYOUT_HANDOFF)
 HANDOFF_FILES   := $(patsubst $(VIEWS_DIR)/%,$(HANDOFF_DIR)/%,$(filter %.lib %.lef,$(VIEW_FILES)))
 handoff_refused := $(foreach word,$(SYNTH) $(PNR) $(SIM) $(EQUIV) $(FLOW_HOME) $(PDK_ROOT),-e '$(word)')
@@ -396,7 +446,9 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 # The base of release 3.0 is commit 13d1a89, and 3.0 must keep its function at
 # every port. equiv-base proves the placed netlist of this tree equal to the
 # RTL of that commit. Registers that no reset sets are taken to hold any value
-# once the reset ends, in both designs.
+# once the reset ends, in both designs. From release 3.1 the end of a sort and
+# the ID version differ from the base, so the check serves release 3.0 at its
+# own commit (e2af36d) and fails on this tree.
 BASE_COMMIT  := 13d1a897c7e775a6b18ba4c91563fb74c9fa12d8
 BASE_RTL_DIR := build/base_rtl
 
@@ -613,19 +665,3 @@ $(SPARES_PNG): $(PLACED_DEF) flow/picture.tcl scripts/png_palette.py
 
 .PHONY: picture-spares
 picture-spares: $(SPARES_PNG)
-
-# ------------------------------------------------------------------------------
-# Release 3.0's GDS
-# ------------------------------------------------------------------------------
-# Release 3.0 is built from this tree (LAYOUT=base), beside the compact
-# derivative of release 4.0. Its GDS must stay that of run r44, byte for byte,
-# whatever the flow has gained for the second outline.
-RELEASE_GDS_SHA_3.0 := c30cf11054aadfe5616ed0a19c1f9b08c57d054abf817b8bdf5641c1f34c72ae
-
-.PHONY: gds-check-3.0
-gds-check-3.0:
-	@test "$(LAYOUT)" = base || { echo "gds-check-3.0 compares release 3.0's layout (LAYOUT=base)"; exit 1; }
-	@$(MAKE) --no-print-directory LAYOUT=base gds
-	@sha=$$(sha256sum $(FINAL_GDS) | cut -d' ' -f1); \
-	  if [ "$$sha" = "$(RELEASE_GDS_SHA_3.0)" ]; then echo "release 3.0 GDS equals that of run r44 ($$sha)"; \
-	  else echo "release 3.0 GDS $$sha differs from that of run r44 ($(RELEASE_GDS_SHA_3.0))"; exit 1; fi

@@ -73,6 +73,19 @@ set sram_clock_levels    {}
 set clock_max_skew         45
 
 # ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# East-west wires to the cascade output registers in the north-east run in the
+# rows under the north macros, where only M2 and M4 pass, and the tightest
+# spot lies at the south-east corner of the counts. Laid out anew from the
+# netlist of release 3.1 (LAYOUT_FROM=netlist), the route after repair left one
+# or two M4 edges there one or two tracks over a reserve of 0.05, each within
+# its free tracks, and a full route again did not clear them. A reserve of
+# 0.03 routes without overflow, and detailed routing closes with no violation
+# (run record r55).
+set layer_adjustment     0.03
+
+# ------------------------------------------------------------------------------
 # ECO on extracted wires
 # ------------------------------------------------------------------------------
 # The routed repair saw +2.6 ps of setup at SS at 800 ps where sign-off saw

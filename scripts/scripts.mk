@@ -13,7 +13,7 @@ SCRIPTS_DIR     := $(LAYOUT_BUILD)/scripts
 SIGNOFF_CONFIG  ?= $(LAYOUT_CONFIG)
 SIGNOFF_REPORT  ?= build/signoff/$(LAYOUT_NAME)/report.json
 LAYOUT_DEF      ?= $(shell python3 scripts/config_value.py $(SIGNOFF_CONFIG) files def)
-START_LAYOUT    ?= $(FLOW_DIR)/4_scan_swap.odb
+START_LAYOUT    ?= $(ROUTED_FROM_DIR)/4_scan_swap.odb
 OUTLINE         ?= $(LAYOUT_OUTLINE)
 
 # The netlist is written from the layout itself, so that it is exactly the
@@ -122,7 +122,7 @@ reset-sim-zero-bad: $(GATE_NETLIST) $(CELL_MODELS)
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-ROUTE_LOG     ?= $(FLOW_DIR)/9_global_route.log
+ROUTE_LOG     ?= $(ROUTED_FROM_DIR)/9_global_route.log
 check_targets = python3 scripts/check_targets.py --start $(START_FACTS) --final $(LAYOUT_FACTS) \
                   --report $(2) --route-log $(3) --outline $(1) --start-utilization $(START_UTILIZATION)
 
@@ -161,7 +161,7 @@ outline-freeze: $(LAYOUT_FACTS)
 # ------------------------------------------------------------------------------
 # Port budgets from the timing views
 # ------------------------------------------------------------------------------
-# The layout's committed views by default (handoff/3.0, or handoff/4.0 with
+# The layout's committed views by default (handoff/3.1, or handoff/4.1 with
 # LAYOUT=compact). LIBERTY_DIR=build/flow/views reads the views as just built.
 LIBERTY_DIR     ?= $(LAYOUT_HANDOFF)
 LIBERTY_BAD_DIR ?= $(SCRIPTS_DIR)/liberty_bad

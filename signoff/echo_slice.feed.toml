@@ -1,6 +1,6 @@
 # ============================================================================
 # echo_slice.feed.toml
-# Supply feed points of release 3.0 for the drop analysis
+# Supply feed points of release 3.1 for the drop analysis
 # ============================================================================
 # The chip grid has a bump of each supply every 50 um in both directions. The
 # rows sit on the M8 straps, and each bump feeds the nearest M9 strap of its

@@ -44,22 +44,22 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "every release since 1.1 is a drop-in for it: the same outline, pin shapes and pin order"
 
 # hand-off views
-# The committed copies are those of release 3.0, and make views rebuilds the
+# The committed copies are those of release 3.1, and make views rebuilds the
 # others from this tree's layout.
 [[rebuilt]]
-committed = "handoff/3.0/echo_slice.lef"
+committed = "handoff/3.1/echo_slice.lef"
 built     = "build/flow/views/echo_slice.lef"
 
 [[rebuilt]]
-committed = "handoff/3.0/echo_slice_SS.lib"
+committed = "handoff/3.1/echo_slice_SS.lib"
 built     = "build/flow/views/echo_slice_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/3.0/echo_slice_TT.lib"
+committed = "handoff/3.1/echo_slice_TT.lib"
 built     = "build/flow/views/echo_slice_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/3.0/echo_slice_FF.lib"
+committed = "handoff/3.1/echo_slice_FF.lib"
 built     = "build/flow/views/echo_slice_FF.lib"
 
 # faults

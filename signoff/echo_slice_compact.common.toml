@@ -20,20 +20,20 @@ keep   = ["ports", "pin_order"]
 reason = "the compact derivative has the ports of release 1.1 on the same edges, in the same order"
 
 # hand-off views
-# The committed copies are those of release 4.0, and make LAYOUT=compact views
+# The committed copies are those of release 4.1, and make LAYOUT=compact views
 # rebuilds them from the compact layout.
 [[rebuilt]]
-committed = "handoff/4.0/echo_slice.lef"
+committed = "handoff/4.1/echo_slice.lef"
 built     = "build/compact/flow/views/echo_slice.lef"
 
 [[rebuilt]]
-committed = "handoff/4.0/echo_slice_SS.lib"
+committed = "handoff/4.1/echo_slice_SS.lib"
 built     = "build/compact/flow/views/echo_slice_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/4.0/echo_slice_TT.lib"
+committed = "handoff/4.1/echo_slice_TT.lib"
 built     = "build/compact/flow/views/echo_slice_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/4.0/echo_slice_FF.lib"
+committed = "handoff/4.1/echo_slice_FF.lib"
 built     = "build/compact/flow/views/echo_slice_FF.lib"

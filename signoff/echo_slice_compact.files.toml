@@ -1,9 +1,9 @@
 # ============================================================================
 # echo_slice_compact.files.toml
-# Layout and benches of the compact derivative (release 4.0) for sign-off
+# Layout and benches of the compact derivative (release 4.1) for sign-off
 # ============================================================================
 # make LAYOUT=compact builds the layout in build/compact from the netlist that
-# release 3.0 is built from.
+# release 3.1 is built from.
 
 [files]
 synth = "build/synth/echo_slice.v"

@@ -1,10 +1,10 @@
 # ============================================================================
 # echo_slice_compact.toml
-# Sign-off configuration of the compact derivative (release 4.0) at 941 ps
+# Sign-off configuration of the compact derivative (release 4.1) at 941 ps
 # ============================================================================
 
-# The design, limits and modes of release 3.0, in the compact outline. The
-# planted faults of release 3.0 stay in its own configuration, since the
+# The design, limits and modes of release 3.1, in the compact outline. The
+# planted faults of release 3.1 stay in its own configuration, since the
 # testbench and RTL that they patch are the same.
 include = ["signoff/echo_slice.limits.toml", "signoff/echo_slice.common.toml",
            "signoff/echo_slice_compact.common.toml", "signoff/echo_slice_compact.files.toml",

@@ -1,6 +1,6 @@
 # ============================================================================
 # echo_slice_compact_1250.toml
-# Sign-off configuration of the compact derivative (release 4.0) at 800 ps
+# Sign-off configuration of the compact derivative (release 4.1) at 800 ps
 # ============================================================================
 
 # The same layout and limits as echo_slice_compact.toml, timed at the 1.25 GHz
