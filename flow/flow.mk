@@ -582,9 +582,28 @@ spares-check: $(PLACED_DEF)
 	grep -E $(SPARES_LINES) $(FLOW_DIR)/spares_check_odb.log | grep -E 'dont_touch|^FAIL|^SPARES|^Error'; \
 	exit $$status
 
-spares-check-final: $(FINAL_DEF) spares-check
+# The final layout keeps the spares of the placement it was routed from: for
+# the RTL ECO, that of the old release, whose placed check writes its own
+# table here.
+ifeq ($(LAYOUT_FROM),eco)
+SPARES_ORIGIN := $(FLOW_DIR)/spares_origin.txt
+
+.PHONY: spares-check-origin
+spares-check-origin: $(ECO_OLD_ODB)
 	@status=0; \
-	$(call spares_check,$(FINAL_DEF),,$(SPARES_TABLE),$(FLOW_DIR)/spares_check_final.log,$(SPARES_USED)) || status=1; \
+	$(call spares_check,$(ROUTED_FROM_DIR)/$(DESIGN_TOP).placed.def,$(SPARES_ORIGIN),,$(FLOW_DIR)/spares_check_origin.log) || status=1; \
+	grep -E $(SPARES_LINES) $(FLOW_DIR)/spares_check_origin.log; \
+	exit $$status
+else
+SPARES_ORIGIN := $(SPARES_TABLE)
+
+.PHONY: spares-check-origin
+spares-check-origin: spares-check
+endif
+
+spares-check-final: $(FINAL_DEF) spares-check-origin
+	@status=0; \
+	$(call spares_check,$(FINAL_DEF),,$(SPARES_ORIGIN),$(FLOW_DIR)/spares_check_final.log,$(SPARES_USED)) || status=1; \
 	grep -E $(SPARES_LINES) $(FLOW_DIR)/spares_check_final.log; \
 	$(call spares_check,$(FINAL_ODB),,,$(FLOW_DIR)/spares_check_final_odb.log,$(SPARES_USED)) || status=1; \
 	grep -E $(SPARES_LINES) $(FLOW_DIR)/spares_check_final_odb.log | grep -E 'dont_touch|^FAIL|^SPARES|^Error'; \
