@@ -38,13 +38,14 @@ signoff-lock:
 # frozen check compares with, and signs it off at 941 ps and at 800 ps. It then
 # runs the project's own scripts on the final layout: scan shift, four-state
 # reset, targets at both periods, the spare cells and the ID version cells,
-# and the layout's own release targets: for the base the recovery targets of
+# the proof of the final netlist against the RTL (make equiv-final), and the
+# layout's own release targets: for the base the recovery targets of
 # release 3.0 (make recovery), for the compact derivative the targets of
 # release 4.0 (make derivative). Every part runs, and any failure fails the
 # target. Releases 2.0 to 4.0 are signed off from their own commits by make
 # release-2.0 to make release-4.0.
-LAYOUT_STEPS_base    := scan-shift reset-sim targets targets-1250 spares-check-final version-cells recovery
-LAYOUT_STEPS_compact := scan-shift reset-sim targets targets-1250 spares-check-final version-cells derivative
+LAYOUT_STEPS_base    := scan-shift reset-sim targets targets-1250 spares-check-final version-cells equiv-final recovery
+LAYOUT_STEPS_compact := scan-shift reset-sim targets targets-1250 spares-check-final version-cells equiv-final derivative
 
 .PHONY: signoff signoff-base signoff-compact signoff-layout
 signoff:

@@ -443,6 +443,25 @@ $(PLACED_NETLIST): $(FLOW_DIR)/7_detail_place.odb
 equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(EQUIV_RUN) $(PLACED_NETLIST) $(FLOW_DIR)/equiv
 
+# The final netlist against this tree's RTL, which the RTL ECO must meet. The
+# bad case compares it with the RTL of releases 3.0 and 4.0 (commit e2af36d),
+# from which the ECO departs, and must fail.
+ECO_BASE_RTL_DIR := $(LAYOUT_BUILD)/rtl_e2af36d
+
+.PHONY: equiv-final equiv-final-bad
+equiv-final: $(FINAL_NETLIST) $(NETLIST)
+	$(EQUIV_RUN) $(FINAL_NETLIST) $(FLOW_DIR)/equiv_final
+
+equiv-final-bad: $(FINAL_NETLIST) $(NETLIST)
+	@rm -rf $(ECO_BASE_RTL_DIR) && mkdir -p $(ECO_BASE_RTL_DIR)
+	@git archive e2af36db1ec9e17da1cfd0d594ca5a1b9e06e11b rtl design.json | tar -x -C $(ECO_BASE_RTL_DIR)
+	@$(EQUIV_RUN) $(FINAL_NETLIST) $(FLOW_DIR)/equiv_final_bad \
+	  $$(cd $(ECO_BASE_RTL_DIR) && python3 -c 'import json; print(" ".join("$(ECO_BASE_RTL_DIR)/" + f for f in json.load(open("design.json"))["files"]))') \
+	  > $(FLOW_DIR)/equiv_final_bad.log 2>&1; status=$$?; \
+	  grep -m 1 'Verdict' $(FLOW_DIR)/equiv_final_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the final netlist proved equal to the RTL before the change"; exit 1; fi; \
+	  echo "the RTL before the change told apart (exit $$status)"
+
 # The base of release 3.0 is commit 13d1a89, and 3.0 must keep its function at
 # every port. equiv-base proves the placed netlist of this tree equal to the
 # RTL of that commit. Registers that no reset sets are taken to hold any value
