@@ -17,6 +17,9 @@ that pass through the chain from west to east. The ports and registers are
 specified in the document "echo_slice interface", and the plan in
 "echo_slice specification".
 
+Releases 3.1 and 4.1, the layouts of 3.0 and 4.0 with the sorter's end
+corrected, are the current ones (section 11).
+
 Every figure below names its source. Run r22 is ``make signoff`` of
 release 2.0 from a clean checkout. It builds the layout and its views, then
 signs the layout off at 941 ps in the main configuration and at 800 ps in the
@@ -541,7 +544,8 @@ a chain, which changes that chain's length.
 ===========
 
 The SRAM macros have a typical timing view only, which sign-off derates by
-10%, and their power is the stated figure added to that view. The table
+10% (from release 3.1 their setup and hold checks too), and their power is
+the stated figure added to that view. The table
 below lists the figures of run r22 that rest on them.
 
 ====================================== ================================ ================================
@@ -641,3 +645,33 @@ Supply current, each rail           74 mA                        83 mA
 
 The block draws no more than release 3.0 (52.02 and 58.27 mW in run r44),
 which is the figure that the chip's power budget already holds.
+
+11 Releases 3.1 and 4.1
+=======================
+
+Releases 3.1 and 4.1 are the layouts of 3.0 and 4.0 with the end of a sort
+corrected and the SRAM checks derated (specification, section 18). The chip
+takes 3.1 in place of 3.0 and 4.1 in place of 4.0. Each abstract equals that
+of the release before byte for byte, so outline, pins, pin order, supply
+straps and bump rows stay. The timing views are new (``handoff/3.1``,
+``handoff/4.1``), and the port budgets read from them are met at both
+periods.
+
+At the ports, ID reads 0xEC51_31_08. A table whose ``scat_last`` is accepted
+in the first cycle in which the previous set waits is now timed, so
+SORT_CYCLES gives its own T_sort, and SCENE_STATUS[1] reads 0 from that cycle
+on (interface, section 4.4). Nothing else changes at any port, and no sort
+takes a cycle more or less.
+
+The table below gives the figures of the clean run r56 that differ from those
+of 3.0 and 4.0. Power, drop and supply current are those of the releases
+before.
+
+=============================== ===================== =====================
+Figure                          3.1                   4.1
+=============================== ===================== =====================
+Hold WNS at FF                  +6.2 ps               +9.6 ps
+Hold into the SRAM inputs, FF   not measured          +10.3 ps
+Placed cells                    45,804                46,888
+ID version                      0x31                  0x31
+=============================== ===================== =====================

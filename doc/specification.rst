@@ -60,7 +60,8 @@ configuration side always sees it.
 In mode ``func`` ``scan_en`` is 0. In mode ``shift`` ``scan_en`` is 1 and both
 clocks run at 100 MHz. Timing is signed off at SS (0.63 V, 100 C) for setup and
 hold and at FF for hold, with 28 ps setup and 10 ps hold uncertainty and 5%
-derates. The SRAM models have a typical view only and get a 10% derate.
+derates. The SRAM models have a typical view only and get a 10% derate, on
+their delay arcs and on their setup and hold checks.
 
 2.1 Clock trees
 ---------------
@@ -1283,9 +1284,10 @@ grades. Only the layout differs. It is built by ``make LAYOUT=compact`` in
 ``flow/settings_compact.tcl`` on top of the base's, and signed off by
 ``signoff/echo_slice_compact.toml`` (``echo_slice-compact``, 941 ps) and
 ``signoff/echo_slice_compact_1250.toml`` (``echo_slice-compact-1250``, 800
-ps). Its views go to ``handoff/4.0``. Release 3.0's layout stays as it was,
-and rebuilt by the same scripts it gives the GDS of run r44 byte for byte
-(``make gds-check-3.0``). The plan and its review are in the document
+ps). Its views went to ``handoff/4.0``. ``make release-3.0`` and ``make
+release-4.0`` rebuild releases 3.0 and 4.0 from their commit, e2af36d, and
+compare the GDS with that of runs r44 and r52. The plan and its review are in
+the document
 "echo_slice design review", section 8.
 
 17.1 Outline
@@ -1436,3 +1438,85 @@ the nearest column.
 
 The SRAM clock lead of the compact is 8.9 ps at SS and 2.4 ps at FF, at table
 1, and hold into every SRAM input at FF is +15.3 ps (``make derivative``).
+
+18 Releases 3.1 and 4.1
+=======================
+
+Release 3.1 corrects the end of a sort in the RTL and derates the checks of
+the SRAM views, and takes both into the routed layouts of 3.0 and 4.0 by an
+ECO. Release 3.1 is the base layout and release 4.1 the compact derivative.
+Outlines, pins, macros, grids, scan chains and spares are those of 3.0 and
+4.0, and so are the abstracts. The ID version is 0x31 in both.
+
+18.1 RTL change
+---------------
+
+The table below lists the change. No register is added.
+
+============ ====================================================================
+Unit         Change
+============ ====================================================================
+range_sort   The sorter counts as idle from the first cycle in which its set waits
+             (``sort_done``: FINISH with ``set_loaded``, or with no set awaited).
+             ``sort_busy`` is 0 from that cycle, and a table that ends in it starts
+             the sort timer in the same cycle in which the previous timed table's
+             time is stored. FINISH still turns into IDLE at the next edge, where
+             a waiting table is taken as before, so no sort takes longer or
+             shorter.
+id_version   0x31.
+============ ====================================================================
+
+SORT_CYCLES and SCENE_STATUS[1] now follow the document "echo_slice
+interface" (section 4.4): a table whose ``scat_last`` is accepted in the
+first cycle in which the previous set waits is timed, and SCENE_STATUS[1:0]
+never reads 3 unless a set waited before the sort ended.
+
+18.2 Constraints
+----------------
+
+The 10% derate of the SRAM views (section 2) reaches their setup and hold
+checks through ``set_timing_derate -cell_check``, late for setup and early for
+hold, so the 50 ps of each check in the kit's views counts as 55 ps at SS and
+FF. ``cfg_clk`` is timed at 10 ns at both grades.
+
+18.3 Layout
+-----------
+
+Stage 10 reads the database of the ECO stage of 3.0 or 4.0, which ``make
+release-3.0-layout`` and ``make release-4.0-layout`` build from commit
+e2af36d. The version bit that changes gets a tie cell of the other kind, of
+its own name, at the place of the old one. The synthesized netlist of 3.1 is
+then taken into the layout with every cell and wire that still serves kept in
+place. That netlist first gets the layout's scan twins, scan links, chain
+ends and spares, which the synthesized netlist lacks, so that only the
+changed function differs. In each layout one cell is removed, four are added
+and four pins of kept cells move, and detailed routing of the touched nets
+leaves no violation. The ECO stage on extracted wires (stage 11) and the
+finish follow as in 3.0 and 4.0.
+
+A new layout of the 3.1 netlist drew 0.18 and 0.20 mW more than 4.0 in the
+compact outline, over its power goal, and its global route needed a smaller
+reserve (run record r55). ``LAYOUT_FROM=netlist`` builds such a layout.
+
+
+18.4 Results
+------------
+
+The table below gives the figures of the clean run r56 that the change
+moves, at 941 ps and 800 ps where they differ. Every other figure of sections
+16.4 and 17.6 holds for 3.1 and 4.1.
+
+=================================== ================= ================= ================= =================
+Figure                              3.0 (r44)         3.1 (r56)         4.0 (r52)         4.1 (r56)
+=================================== ================= ================= ================= =================
+Sign-off                            OPEN, OPEN        OPEN, OPEN        PASS, PASS        PASS, PASS
+Power                               52.02, 58.27 mW   52.02, 58.27 mW   51.98, 58.21 mW   51.98, 58.21 mW
+Setup WNS at SS                     +149.2, +8.2 ps   +149.2, +8.2 ps   +145.1, +4.1 ps   +145.1, +4.1 ps
+Hold WNS at FF                      +10.2 ps          +6.2 ps           +10.4 ps          +9.6 ps
+Hold into the SRAM inputs at FF     not measured      not measured      +15.3 ps          +10.3 ps
+Placed cells                        45,801            45,804            46,885            46,888
+=================================== ================= ================= ================= =================
+
+Hold falls by up to 5 ps, the 10% of the SRAM hold checks, and stays at or
+above the block's 6 ps at FF. The final netlists of both layouts are proved
+equal to the RTL of 3.1 (``make equiv-final``).

@@ -10,13 +10,97 @@ scene arrives on a record stream once per chirp, is sorted by range, and its
 strongest records take the lanes at the next chirp strobe. The chip chains
 eight slices.
 
+## Releases 3.1 and 4.1
+
+![routed layout of release 4.1](doc/layout_compact.png)
+
+The picture is the compact layout of release 4.1, the palette copy that `make
+LAYOUT=compact picture-routed` writes, drawn in the clean run r56.
+
+Releases 3.1 and 4.1 are the released layouts of 3.0 (base outline) and 4.0
+(compact outline) with one RTL fix and one constraint fix taken in by an ECO.
+Both layouts carry the change; 3.0 and 4.0 stay as they were released, and
+`make release-3.0` and `make release-4.0` rebuild and sign them off from
+commit e2af36d. Neither target has run in full yet: run r55 rebuilt 4.0's GDS
+from that commit byte for byte, and run r56 built both layouts from it up to
+their ECO stage.
+
+| Change | Reason and gain |
+|---|---|
+| The sorter counts as idle from the first cycle in which its set waits | A table whose `scat_last` was accepted in that cycle was not timed (SORT_CYCLES kept the previous figure), and SCENE_STATUS read 3 (busy and waiting) in that cycle. Both now follow the interface (section 4.4); the new testbench part `sort_end` fails on the old sorter and passes on the new one at 941 and 800 ps. |
+| ID version 0x31 | The version byte names the RTL release. |
+| SRAM setup and hold checks derated by 10% (`-cell_check`) | The specification's derate of the typical-only SRAM views had reached their delay arcs alone. Setup and hold are met with it at SS and FF at both grades. |
+| ECO on the routed layouts of 3.0 and 4.0 (`flow/10_rtl_eco.tcl`) | One cell removed, four added and four pins moved in each layout, version bit 0 given a TIEHI in place of its TIELO, detailed routing with no violation. A new layout of the compact drew 0.18 and 0.20 mW more, over its power goal (run record r55). |
+
+**Status.** The clean run r56 (`make signoff RECORD=1` from a clean clone
+of commit 324e5d6, beside the locked limits) gave **SIGNOFF PASS** for
+release 4.1 in both compact configurations (30 checks passed at 941 ps and
+30 at 800 ps), and **SIGNOFF OPEN** for release 3.1 on the three goals of
+3.0 that stay pending (30 and 27 checks passed), as for 3.0. Its GDS are
+c4b83449... (3.1) and fc337692... (4.1). The scan shift,
+four-state reset, targets, spare and version-cell steps passed on both
+layouts. `make derivative` failed on the drop at 800 ps alone (1.077% and
+1.150%) and `make recovery` on 13 of its 16 lines, as for 4.0 and 3.0. Both
+ECO layouts keep the figures of the layouts they were made from, except hold,
+which the SRAM check derate takes down.
+
+| Figure | 4.0 (r52) | 4.1 (r56) | 3.0 (r44) | 3.1 (r56) |
+|---|---|---|---|---|
+| Sign-off verdict at 941 and 800 ps | PASS, PASS | PASS, PASS | OPEN, OPEN | OPEN, OPEN |
+| Power at 941 and 800 ps | 51.98, 58.21 mW | 51.98, 58.21 mW | 52.02, 58.27 mW | 52.02, 58.27 mW |
+| Setup WNS at SS, 941 and 800 ps | +145.1, +4.1 ps | +145.1, +4.1 ps | +149.2, +8.2 ps | +149.2, +8.2 ps |
+| Hold WNS at FF | +10.4 ps | +9.6 ps | +10.2 ps | +6.2 ps |
+| Hold into the SRAM inputs at FF | +15.3 ps | +10.3 ps | - | - |
+| Placed cells, area without taps | 46,885, 7,431.4 um2 | 46,888, 7,431.6 um2 | 45,801, 7,382.9 um2 | 45,804, 7,383.2 um2 |
+| Drop at 800 ps, worst phase, VDD and VSS | 1.077, 1.150% | 1.077, 1.150% | 1.154, 1.202% (r51) | 1.154, 1.202% |
+| Global-route overflow, routing violations | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| ID version | 0x30 | 0x31 | 0x30 | 0x31 |
+
+The table above gives the figures of run r56 beside those of the releases
+before, at 941 ps and 800 ps where they differ. The hold figures are those
+of sign-off; routed hold at FF stays above the 6 ps that the block keeps for
+the chip.
+
+### Closed
+
+- The sorter fix at every port where the late idle state showed (SORT_CYCLES
+  and SCENE_STATUS[1]), with cases that fail on the old sorter and pass on
+  the new one at both periods (run record r55).
+- The 10% derate of the SRAM views reaches their setup and hold checks, and
+  both are met at SS and FF at both grades, in both layouts.
+- The comments on `scan_en` and `cfg_clk` in the constraints and the layout
+  scripts, and the override of the `cfg_clk` period that nothing set.
+- Release 4.0's GDS rebuilt from commit e2af36d byte for byte (run r55).
+- The final netlists of both layouts are proved equal to the RTL of 3.1
+  (`make equiv-final`, now a step of `make signoff`), and the RTL of commit
+  e2af36d is told apart (`make equiv-final-bad`), in the working tree on
+  layouts whose GDS equal those of run r56; run r56 itself predates the
+  step.
+
+### Open
+
+- Release 3.1 stays OPEN on the power, logic-power and cell-area goals of
+  3.0, since its ECO leaves the layout of 3.0 (`signoff/pending`).
+- The drop at 800 ps at the worst bump phase is over the grid's 1% aim in
+  both layouts, as in 3.0 and 4.0 (own pending rows).
+- Hold at FF is +6.2 ps in 3.1, 0.2 ps over the block's margin of 6 ps; the
+  ECO stage on extracted wires read 8.9 ps and repaired nothing.
+- The open items of 4.0 and 3.0 below apply to 4.1 and 3.1.
+- The release bars (`RELEASE=1`) were not applied to 3.1 and 4.1, and no
+  DRC draw beyond the default ran on them.
+
+### Rebuilding
+
+The ECO scripts run on the layout that `make release-3.0-layout` and `make
+release-4.0-layout` build from commit e2af36d: `flow/eco_scan_table.tcl`
+reads its scan links and spares, `flow/eco_netlist.tcl` puts them into the
+netlist of 3.1, and `flow/10_rtl_eco.tcl` takes that netlist in. `make
+LAYOUT_FROM=netlist` lays the netlist out anew instead.
+
 ## Release 4.0, the compact derivative
 
-![routed layout of release 4.0](doc/layout_compact.png)
-
-The picture is the compact layout of release 4.0, the palette copy that `make
-LAYOUT=compact picture-routed` writes, committed at commit 95b88f8 and drawn
-again, byte for byte, in the clean run r52.
+Release 4.0's picture was committed at commit 95b88f8; release 4.1 (above)
+moves five of its cells.
 
 Release 4.0 is release 3.0 in an outline of 169.992 x 131.760 um (22,398
 um2, 83% of 3.0's), for a chip that carries its eight slices in less area. The
@@ -154,8 +238,9 @@ compact's).
   base's settings (C2), the power goals at 3.0's figures (C3), and hold into
   every SRAM input with the port budgets of the compact's views (C4).
 - The compact's power is under 3.0's at both periods (51.98 and 58.21 mW).
-- Release 3.0 rebuilds to the GDS of run r44 byte for byte with the flow that
-  builds both outlines (run r51, `make gds-check-3.0`).
+- Release 3.0 rebuilt to the GDS of run r44 byte for byte with the flow that
+  built both outlines (run r51). From release 3.1 `make release-3.0` and
+  `make release-4.0` rebuild both from commit e2af36d and compare their GDS.
 
 ### Open
 
@@ -178,20 +263,21 @@ compact's).
 
 ### Rebuilding
 
-    make signoff              # releases 3.0 and 4.0 and their complete sign-offs; RECORD=1, RELEASE=1
-    make signoff-compact      # release 4.0 alone (make signoff-base: 3.0 alone)
+    make signoff              # releases 3.1 and 4.1 and their complete sign-offs; RECORD=1, RELEASE=1
+    make signoff-compact      # release 4.1 alone (make signoff-base: 3.1 alone)
+    make release-3.0          # release 3.0 from commit e2af36d, its sign-off, lock and GDS (release-4.0 likewise)
     make LAYOUT=compact drop-phases   # the drop at each bump column phase (WRITE_FEED=1 writes the feed file)
     make LAYOUT=compact derivative    # the 4.0 targets on the final layout (after make signoff-compact)
-    make analysis-4.0-compare         # power, cells and gating of 3.0 and 4.0 (after make signoff)
+    make analysis-4.0-compare         # power, cells and gating of both layouts (after make signoff)
 
 
 ## Release 3.0
 
-![routed layout of release 3.0](doc/layout.png)
+![routed layout of release 3.1](doc/layout.png)
 
-The picture is the layout of release 3.0, the palette copy that `make
-picture-routed` writes, drawn in the working tree at commit 2e8d6ef and again,
-byte for byte, in the clean run r44.
+The picture is the layout of release 3.1, the palette copy that `make
+picture-routed` writes, drawn in the clean run r56. Release 3.0's, which
+differs in five cells, was committed at commit 2e8d6ef.
 
 Release 3.0 is the base that release 2.1 prepared (its change merged into the
 RTL, findings K1 and K2 fixed, ID version 0x30 in tie cells), laid out again
@@ -773,14 +859,13 @@ placed layout (and its planted bad case), the bench at 800 ps with `cfg_clk`
 at 9.2 ns, the K cases on the RTL of release 2.1 (`make cases-on-2.1`) and
 the K2 sweep under the rule of 2.1 on the base, which must fail, and the
 planted bad cases of the clock-gate proofs and of the bench's gate checks.
-The port budgets are read from the views of 3.0. For the compact derivative
+The port budgets are read from the views of 3.1. For the compact derivative
 it runs the flow through detailed placement from the same netlist, the
 floorplan check against the compact's own settings and, as a planted bad
 case, against the base's, the early sign-off of the compact placed DEF and
-the port budgets of the views of 4.0 at both periods. It ends with a count of
+the port budgets of the views of 4.1 at both periods. It ends with a count of
 passed and failed steps (31 steps; CI passed in a clean clone on commit
-b8dda89 in about 17 minutes beside other runs, and on commit bb3763c in
-19 minutes).
+4317746 in 15 minutes beside the clean run r56).
 `make help` lists the main targets.
 
 Tools needed on the path: the sign-off command `signoff`, which is the
@@ -798,11 +883,11 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `model/` | reference model and the generated sine table |
 | `tb/` | self-checking testbench, two-slice chain bench, behavioural macro models for own simulations |
 | `constraints/` | SDC for the modes `func` and `shift`, with the period of `clk` from `CLK_PERIOD_PS` |
-| `flow/` | layout flow, one Tcl script per stage, driven by `flow/flow.mk`, the pin table of 1.1, `flow/releases.mk`, which rebuilds earlier releases, and `flow/analysis.mk`, the power and area analysis |
-| `handoff/` | committed hand-off views (LEF and Liberty at SS, TT and FF) of 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 |
+| `flow/` | layout flow, one Tcl script per stage, driven by `flow/flow.mk`, the RTL ECO of releases 3.1 and 4.1 (`10_rtl_eco.tcl`, `eco_scan_table.tcl`, `eco_netlist.tcl`), the pin table of 1.1, `flow/releases.mk`, which rebuilds earlier releases, and `flow/analysis.mk`, the power and area analysis |
+| `handoff/` | committed hand-off views (LEF and Liberty at SS, TT and FF) of 1.0, 1.1, 2.0, 2.1, 3.0, 4.0, 3.1 and 4.1 |
 | `eco/` | ECO 2 (release 2.1), kept as a record: the RTL patch, the model and testbench patch, and the two planted faults of 2.1, which commit 96f0155 applies and the base holds in its own files |
 | `scripts/` | sine-table generator, floorplan, spare-cell, version-cell and targets checks, scan shift and reset simulations, port budgets, pin table, hold-buffer count, speed-grade design file, and `scripts/analysis/`, the power and area analysis and the checks of the 3.0 targets |
-| `signoff/` | sign-off configurations of release 3.0 at 941 ps (`echo_slice.toml`) and 800 ps (`echo_slice_1250.toml`) and of the compact derivative (`echo_slice_compact.toml`, `echo_slice_compact_1250.toml`), their common, layout and feed-point files, locked limits, the pending list, report excerpt, both frozen outlines; those of 2.1 are in commit 96f0155 |
+| `signoff/` | sign-off configurations of release 3.1 at 941 ps (`echo_slice.toml`) and 800 ps (`echo_slice_1250.toml`) and of the compact derivative (`echo_slice_compact.toml`, `echo_slice_compact_1250.toml`), their common, layout and feed-point files, locked limits, the pending list, report excerpt, both frozen outlines; those of 2.1 are in commit 96f0155 |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
 | `runs/` | run table, the recorded sign-off figures, and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
