@@ -64,6 +64,6 @@ of commit e2af36d apart. The run predates that step.
 3 Not checked
 =============
 
-The release bars (``RELEASE=1``) were not applied. Equivalence of the final
+The release bars were applied in run r57 (4.1 only). Equivalence of the final
 netlists is not part of this run, for the reason above. The DRC deck drew its
 default windows only.

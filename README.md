@@ -27,22 +27,26 @@ their ECO stage.
 
 | Change | Reason and gain |
 |---|---|
-| The sorter counts as idle from the first cycle in which its set waits | A table whose `scat_last` was accepted in that cycle was not timed (SORT_CYCLES kept the previous figure), and SCENE_STATUS read 3 (busy and waiting) in that cycle. Both now follow the interface (section 4.4); the new testbench part `sort_end` fails on the old sorter and passes on the new one at 941 and 800 ps. |
+| The sorter counts as idle from the first cycle in which its set waits | A table whose `scat_last` was accepted in that cycle was not timed (SORT_CYCLES kept the previous figure), and SCENE_STATUS read 3 (busy and waiting) in that cycle. Both now follow the document "echo_slice interface" (section 4.4); the new testbench part `sort_end` fails on the old sorter and passes on the new one at 941 and 800 ps. |
 | ID version 0x31 | The version byte names the RTL release. |
-| SRAM setup and hold checks derated by 10% (`-cell_check`) | The specification's derate of the typical-only SRAM views had reached their delay arcs alone. Setup and hold are met with it at SS and FF at both grades. |
+| SRAM setup and hold checks derated by 10% (`-cell_check`) | The derate of the typical-only SRAM views (specification, section 2) had reached their delay arcs alone. Setup and hold are met with it at SS and FF at both grades. |
 | ECO on the routed layouts of 3.0 and 4.0 (`flow/10_rtl_eco.tcl`) | One cell removed, four added and four pins moved in each layout, version bit 0 given a TIEHI in place of its TIELO, detailed routing with no violation. A new layout of the compact drew 0.18 and 0.20 mW more, over its power goal (run record r55). |
 
 **Status.** The clean run r56 (`make signoff RECORD=1` from a clean clone
 of commit 324e5d6, beside the locked limits) gave **SIGNOFF PASS** for
 release 4.1 in both compact configurations (30 checks passed at 941 ps and
 30 at 800 ps), and **SIGNOFF OPEN** for release 3.1 on the three goals of
-3.0 that stay pending (30 and 27 checks passed), as for 3.0. Its GDS are
-c4b83449... (3.1) and fc337692... (4.1). The scan shift,
-four-state reset, targets, spare and version-cell steps passed on both
+3.0 that stay pending (30 and 27 checks passed), as for 3.0. The GDS are
+c4b83449... (3.1) and fc337692... (4.1). The scan shift, four-state reset,
+targets, spare and version-cell steps passed on both
 layouts. `make derivative` failed on the drop at 800 ps alone (1.077% and
 1.150%) and `make recovery` on 13 of its 16 lines, as for 4.0 and 3.0. Both
 ECO layouts keep the figures of the layouts they were made from, except hold,
-which the SRAM check derate takes down.
+which the SRAM check derate takes down. The release run r57 (`make
+signoff-compact RELEASE=1` from a clean clone of commit c38b9a1, which holds
+r56's record) gave **SIGNOFF PASS** for 4.1 under the release bars in both
+configurations (31 checks passed in each, the record among them), with the
+GDS of r56 byte for byte and `make equiv-final` passed.
 
 | Figure | 4.0 (r52) | 4.1 (r56) | 3.0 (r44) | 3.1 (r56) |
 |---|---|---|---|---|
@@ -86,8 +90,8 @@ the chip.
 - Hold at FF is +6.2 ps in 3.1, 0.2 ps over the block's margin of 6 ps; the
   ECO stage on extracted wires read 8.9 ps and repaired nothing.
 - The open items of 4.0 and 3.0 below apply to 4.1 and 3.1.
-- The release bars (`RELEASE=1`) were not applied to 3.1 and 4.1, and no
-  DRC draw beyond the default ran on them.
+- Release 3.1 had no release run, since the release bars do not accept its
+  open goals. No DRC draw beyond the default ran on 3.1 and 4.1.
 
 ### Rebuilding
 
