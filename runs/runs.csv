@@ -61,3 +61,4 @@ r54,signoff,,,,,0,,"four draws of the DRC deck (seeds 1 to 4) on the GDS of r52 
 r55,route,,,,0,0,,"layouts of release 3.1: new compact layout overflowed global route by 1 to 2 M4 edges at reserve 0.05, routed at 0.03 but drew 52.16 / 58.41 mW (goals 52.1 / 58.3); RTL ECO on the routed layouts of 3.0 and 4.0 (1 cell removed, 4 added, 4 pins moved) kept 51.98 / 58.21 mW; sort_end cases fail on the old sorter; 4.0 GDS rebuilt from e2af36d byte for byte"
 r56,signoff,0.0041,0.0,0.0096,0,0,7432,"make signoff RECORD=1 from a clean clone of 324e5d6: 4.1 SIGNOFF PASS at 941 and 800 ps (30 passed each), power 51.98 / 58.21 mW, SRAM-input hold +10.3 ps; 3.1 SIGNOFF OPEN on 3.0's goals (30 and 27 passed), hold +6.2 ps; scan, reset, targets, spares and version cells passed on both; make derivative failed on the drop alone, make recovery on 13 of 16 lines"
 r57,signoff,0.0041,0.0,0.0096,0,0,7432,"make signoff-compact RELEASE=1 from a clean clone of c38b9a1 (record of r56): 4.1 SIGNOFF PASS under the release bars at 941 and 800 ps (31 passed each, record 18 of 18); GDS equal to r56's (fc337692...); equiv-final EQUIVALENT; make derivative failed on the drop alone"
+r58,signoff,0.0041,0.0,0.0104,0,0,7431,"make release-4.0 in the working tree of 7855d96: release 4.0 rebuilt from e2af36d and signed off, SIGNOFF PASS at 941 and 800 ps (30 passed each), lock passed for the clone, GDS equal to the released one (47415702...); its make derivative failed on the drop alone, so the target reports a failed step"

@@ -21,9 +21,11 @@ Releases 3.1 and 4.1 are the released layouts of 3.0 (base outline) and 4.0
 (compact outline) with one RTL fix and one constraint fix taken in by an ECO.
 Both layouts carry the change; 3.0 and 4.0 stay as they were released, and
 `make release-3.0` and `make release-4.0` rebuild and sign them off from
-commit e2af36d. Neither target has run in full yet: run r55 rebuilt 4.0's GDS
-from that commit byte for byte, and run r56 built both layouts from it up to
-their ECO stage.
+commit e2af36d. `make release-4.0` ran in the working tree (run r58): SIGNOFF
+PASS at 941 and 800 ps, the lock passed for the clone, and the GDS equals
+4.0's byte for byte; its own `make derivative` failed on the drop alone, as in
+run r52. `make release-3.0` has not run in full; run r56 built 3.0's layout
+from that commit up to its ECO stage.
 
 | Change | Reason and gain |
 |---|---|
@@ -869,7 +871,8 @@ floorplan check against the compact's own settings and, as a planted bad
 case, against the base's, the early sign-off of the compact placed DEF and
 the port budgets of the views of 4.1 at both periods. It ends with a count of
 passed and failed steps (31 steps; CI passed in a clean clone on commit
-4317746 in 15 minutes beside the clean run r56).
+4317746 in 15 minutes beside the clean run r56, and on commit 7855d96 in 14
+minutes).
 `make help` lists the main targets.
 
 Tools needed on the path: the sign-off command `signoff`, which is the
