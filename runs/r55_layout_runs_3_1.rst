@@ -89,16 +89,18 @@ scan flops back to plain flops and dropped the spares, because that netlist
 has neither. ``flow/eco_scan_table.tcl`` reads the scan twin, scan input and
 chain ends of every register and the spares from the old layout, and
 ``flow/eco_netlist.tcl`` puts them into the new netlist. With that netlist the
-change in release 4.0 is::
+router proved 3,452 nets of the new netlist equal to nets of the layout, gave
+up on none, and found no register input with another signal; of 49,668 cells
+in release 4.0 one went and four came, four pins of kept cells changed nets,
+and 49,666 cells kept their places and 50,246 of 50,256 nets their wires::
 
-   [INFO ECO-0020] Of 42413 inputs of registers, blocks and output ports 0 get another signal.
-                   2 gates of the new netlist come, ... The solver proved 3452 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 49668 cells 1 go and 4 come; 4 pins of cells that stay change nets; 13 nets have other pins.
-   [INFO ECO-0033] 49666 of 49668 cells keep their places, 50246 of 50256 nets their wires, ...
+   [stage] RTL ECO: 1 version bits, 1 cells removed, 4 added, 4 pins of kept cells moved, of 49668
 
-An OA211 and an AO32 join the sorter's timer start, an inverter on the store
-of the sort time gives way to two tie cells, and version bit 0 gets a TIEHI of
-its own name in the place of its TIELO. The base takes the same change (1
+An OA211 and an AO32 are added in the sorter's control logic, an inverter
+gives way to two tie cells that hold two inputs of an AO32 high, and version
+bit 0 gets a TIEHI of its own name in the place of its TIELO. Which register
+each new gate serves was not traced; the equivalence proof below covers the
+whole netlist. The base takes the same change (1
 cell removed, 4 added, 4 pins moved, of 49,255). Detailed routing left 0
 violations in both, and the ECO stage on extracted wires found nothing to
 repair.
@@ -113,7 +115,7 @@ Cells                         46,885              46,888
 ============================= =================== ===================
 
 The equivalence check proved the routed netlist of the compact ECO equal to
-the RTL of 3.1 (``Verdict: EQUIVALENT (exit 0)``, 15 s). The layout of
+the RTL of 3.1 (exit 0, 15 s). The layout of
 release 4.0 built from commit e2af36d in a clone gave the GDS of run r52
 byte for byte (47415702ab240dce...).
 

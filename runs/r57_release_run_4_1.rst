@@ -30,10 +30,8 @@ echo_slice-compact-1250  SIGNOFF PASS    none, 31 checks passed, the record 18 o
 The GDS is that of run r56 byte for byte (fc337692f788...). Power was
 51.98 mW at 941 ps and 58.21 mW at 800 ps, setup at SS +145.1 ps and
 +4.1 ps, hold at FF +9.6 ps. The scan shift, reset, targets at both periods,
-spares (reach 27.2 um) and version cells (0x31) passed. The proof of the
-final netlist against the RTL of 3.1 passed::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+spares (reach 27.2 um) and version cells (0x31) passed, and so did the proof
+of the final netlist against the RTL of 3.1 (exit 0).
 
 ``make derivative`` failed on the drop at 800 ps alone (1.077% and 1.150%),
 as in runs r52 and r56.
