@@ -40,6 +40,6 @@ as in runs r52 and r56.
 =============
 
 Release 3.1 had no release run: it stays OPEN on the goals of 3.0, which the
-release bars do not accept as open (run r45 for 3.0). ``make release-3.0``
-was not run in full; ``make release-4.0`` ran in the working tree after
-this run (run r58 in the run table).
+release bars do not accept as open (run r45 for 3.0). ``make release-4.0``
+and ``make release-3.0`` ran in the working tree after this run (runs r58
+and r59 in the run table).

@@ -62,3 +62,4 @@ r55,route,,,,0,0,,"layouts of release 3.1: new compact layout overflowed global 
 r56,signoff,0.0041,0.0,0.0096,0,0,7432,"make signoff RECORD=1 from a clean clone of 324e5d6: 4.1 SIGNOFF PASS at 941 and 800 ps (30 passed each), power 51.98 / 58.21 mW, SRAM-input hold +10.3 ps; 3.1 SIGNOFF OPEN on 3.0's goals (30 and 27 passed), hold +6.2 ps; scan, reset, targets, spares and version cells passed on both; make derivative failed on the drop alone, make recovery on 13 of 16 lines"
 r57,signoff,0.0041,0.0,0.0096,0,0,7432,"make signoff-compact RELEASE=1 from a clean clone of c38b9a1 (record of r56): 4.1 SIGNOFF PASS under the release bars at 941 and 800 ps (31 passed each, record 18 of 18); GDS equal to r56's (fc337692...); equiv-final EQUIVALENT; make derivative failed on the drop alone"
 r58,signoff,0.0041,0.0,0.0104,0,0,7431,"make release-4.0 in the working tree of 7855d96: release 4.0 rebuilt from e2af36d and signed off, SIGNOFF PASS at 941 and 800 ps (30 passed each), lock passed for the clone, GDS equal to the released one (47415702...); its make derivative failed on the drop alone, so the target reports a failed step"
+r59,signoff,0.0082,0.0,0.0102,0,0,7383,"make release-3.0 in the working tree of ba44c2c: release 3.0 rebuilt from e2af36d and signed off, SIGNOFF OPEN on its goals at 941 and 800 ps (30 and 27 passed), as in r44; its gds-check-3.0 and the GDS comparison passed (c30cf110...), lock passed for the clone; its make recovery failed on 13 of 16 lines, so the target reports a failed step"

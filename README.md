@@ -24,8 +24,10 @@ Both layouts carry the change; 3.0 and 4.0 stay as they were released, and
 commit e2af36d. `make release-4.0` ran in the working tree (run r58): SIGNOFF
 PASS at 941 and 800 ps, the lock passed for the clone, and the GDS equals
 4.0's byte for byte; its own `make derivative` failed on the drop alone, as in
-run r52. `make release-3.0` has not run in full; run r56 built 3.0's layout
-from that commit up to its ECO stage.
+run r52. `make release-3.0` ran too (run r59): SIGNOFF OPEN on 3.0's goals
+at both periods, as in run r44, the lock passed, and the GDS equals that of
+run r44 byte for byte; its own `make recovery` failed on 13 of 16 lines, as
+before.
 
 | Change | Reason and gain |
 |---|---|
